@@ -1,0 +1,188 @@
+Tomura-QM design review
+=======================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone. Concrete cases were worked through it step by step (ordinary traffic,
+limits, errors and mode changes, then the area, pin, timing, clock and power
+budgets), and only faults that could be shown with a failing case were kept.
+The plan was corrected for each finding before the RTL was written, and the
+table gives what changed and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Queue 5 holds one cell A. The append of B reads tail A while a dequeue
+       of queue 5 takes A and reads A's link word, which B's append has not
+       written yet. The head becomes a stale pointer, or the queue empties
+       while B is linked behind the released A and is lost.
+     - high
+     - One queue-update stage applies a cycle's enqueue and dequeue together,
+       reads the tail with the previous update forwarded, writes the head
+       instead of a link word when the queue is empty after the dequeue, and
+       forwards an append or a link word in flight to the next-head select.
+     - testbench run ``one_queue``
+   * - R2
+     - A bank's 2,048 pointers fill 204 words and leave 8 for a last word. If
+       only full words reach the pop side, up to nine pointers a bank are
+       stranded while the free count still includes them, so with egress
+       paused an admitted packet finds no pointer.
+     - high
+     - Each free-list word carries a 4-bit count. The allocator takes pointers
+       from a bank's push buffer when its FIFO and pop buffer are empty, and
+       the free count covers only pointers that can be allocated.
+     - testbench run ``exhaustion``
+   * - R3
+     - At the exhaustion margin every first cell is dropped, and each reported
+       drop keeps a cell. At one report in two cycles the free lists empty
+       within a few cycles, and the kept cells, which belong to no queue,
+       shrink every queue's share.
+     - high
+     - A mirror pool (16 cells by default) is set aside from the shared pool.
+       A first cell is kept only while fewer copies than the pool's size are
+       outstanding, and other drops are counted as unreported.
+     - testbench runs ``exhaustion`` and ``drop_report``
+   * - R4
+     - Egress releases one cell a cycle while reported drops add one in two
+       cycles, so 1.5 releases a cycle arrive at a port that takes one. The
+       buffer block must hold the excess, and the free count reads low.
+     - medium
+     - The release port has an egress lane and a mirror lane, and the free
+       list takes two pointers a cycle.
+     - testbench run ``exhaustion``
+   * - R5
+     - A pointer handed out at cycle 100 is released after a core reset at
+       cycle 102 has rebuilt all 8,192 free pointers. Its bank then holds
+       2,049 pointers, one of them twice, and one cell is later given to two
+       packets.
+     - high
+     - A core reset voids every pointer handed out before it. The interface
+       and the integration notes require the buffer block and the mirror side
+       to discard such pointers, and a release into a full bank is dropped and
+       counted as an error.
+     - testbench run ``core_reset``
+   * - R6
+     - With the reset synchronizer in the scan chains and synchronous resets,
+       the ready outputs fall only at the second edge after ``rst_n`` falls.
+       Two transfers are taken into logic that is being reset, and one
+       descriptor gets no response.
+     - medium
+     - The reset synchronizers are asynchronously cleared flops outside the
+       chains, and their output gates the ready and valid outputs directly.
+     - testbench run ``core_reset``
+   * - R7
+     - A ring reset clears the ring side while a counter read waits in the
+       core. The stale completion later answers the next request, and each
+       later request gets its predecessor's answer. A core reset that clears
+       the ring side leaves a request taken off the ring with no response, and
+       the controller waits for ever.
+     - medium
+     - Completions carry their request's tag, and a mismatch is dropped. The
+       synchronized ring reset cancels the ring operations pending in the
+       core, and a request held during a core reset is answered with not
+       ready.
+     - testbench runs ``core_reset`` and ``ring_reset``
+   * - R8
+     - With egress paused no link word is read, so a choice of the emptiest
+       write queue ties on every bank, and a fixed tie-break puts 1,024 new
+       cells in bank 0. When egress resumes, bank 0 is read in every cycle,
+       its write queue fills, and ``deq_ready`` stays low for about 58 cycles,
+       about 940 cells per 1,000 cycles. A round-robin choice fails alike for
+       one queue served alone.
+     - medium
+     - A linear feedback shift register picks among the banks with a pointer
+       ready and skips a bank whose write queue is more than half full. The
+       sustained workload reports dequeue stalls.
+     - testbench runs ``bank_conflict`` and ``workload``
+   * - R9
+     - A watermark written on a packet's first cell records a depth of 1 for a
+       36-cell packet into an empty queue. Writing counter word 1 on every
+       packet keeps its read port busy, so each ring counter read costs an
+       enqueue cycle through the 32-cycle rule.
+     - medium
+     - Word 1 is updated on an admitted packet's last cell with the queue's
+       peak depth during the packet, and ring reads latch whole words in free
+       cycles. The remaining worst case, single-cell packets to changing
+       queues in every cycle, is stated in the interface and measured.
+     - testbench runs ``counters`` and ``ring_poll``
+   * - R10
+     - A read response is a header and two data words. With the slots idle,
+       busy, idle and idle, the header lands in the first slot and the data
+       around another slice's word. A 64-bit counter read as two 32-bit reads
+       mixes values from two times.
+     - medium
+     - A response goes only into a run of idle slots as long as itself, which
+       the controller leaves behind each request, and a counter read latches
+       all 64 bits at once.
+     - testbench run ``ring``
+   * - R11
+     - With 64 queues at 54,000 cells and 48 at 46,500, taking the count
+       nearest 50,000 picks 48 queues although the 64-queue design is only 8%
+       over. The requirements accept 48 queues only when the trial runs
+       large.
+     - medium
+     - 64 queues stay unless their count lies above 50,000 and farther from it
+       than the 48-queue count. The choice is settled before the south pin
+       order is written.
+     - the two trial syntheses, in the run record on sizing
+   * - R12
+     - The locked size ceiling of 100,000 cells lets a 95,000-cell netlist
+       pass, while the outline is drawn for about 50,000.
+     - medium
+     - No change to the ceiling, which stands at twice the estimate because
+       synthesis settings alone move the count by half. The outline is bound
+       separately, by a goal on die area from the 52% utilization, added at
+       the RTL freeze.
+     - none yet. The die-area goal comes with the RTL freeze.
+   * - R13
+     - The locked ``clk`` period is 1.156 ns, so an ECO round still timed at
+       1.156 ns, one that raises the SLVT share to 31%, or one that touches 4%
+       of the instances would pass.
+     - high
+     - The stepping's configuration carries its own targets (a design file
+       with a 1.111 ns clock target, a goal on the period, and goals on the
+       frozen check's added and moved cells). The project's scripts measure
+       the SLVT share of both revisions and the instances each round touched,
+       and a miss stands as a pending row.
+     - none yet. The 900 MHz configuration comes with the stepping.
+   * - R14
+     - Two free-list banks stacked are 168 um tall, against 166.6 um for a
+       link bank and a core of about 182 um. That leaves about 12 um below
+       region 1 for the ``rel_`` registers and pins.
+     - medium
+     - The four free-list banks stand upright in one row along the north of
+       region 1, pin edges facing in pairs, with the enqueue and release logic
+       below them.
+     - the first placement, in its run record
+   * - R15
+     - SEC-DED correction takes about 370 ps at RVT and SS. With region 3
+       facing the link banks' backs, the next-head loop carried about 240 um
+       of wire and closed by only about 30 ps at RVT.
+     - medium
+     - The loop uses the raw next pointer, the check runs beside it, and a
+       detected error costs a one-cycle replay. The banks are turned so that
+       their address pins lie at the south end, and the next pointer sits on
+       the read-data pins nearest them.
+     - the first placement, in its run record, and testbench run ``ecc`` for
+       the replay
+   * - R16
+     - ``scan_en`` was held at 0 in ``func`` and 1 in ``shift``, so its net to
+       about 10,000 scan-enable pins and every clock gate's ``SE`` pin was
+       timed in no mode.
+     - medium
+     - ``shift`` holds only ``scan_mode`` by case analysis and times
+       ``scan_en`` as an input, and ``scan_en`` gets a buffer tree.
+     - the early sign-off run in mode ``shift``
+   * - R17
+     - The requirements mark a packet above the ECN step threshold, and the
+       plan marked one at it as well.
+     - low
+     - A packet is marked only when its queue's length is above the
+       threshold.
+     - testbench run ``admission``
