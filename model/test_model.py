@@ -1,0 +1,224 @@
+# Tomura-QM reference model cases
+
+import pytest
+
+import tomura_qm as qm
+
+
+def rule(length, reserve=16, alpha_code=3, cells=1, reserve_sum=1024, pool=16, mirrored=0):
+    return dict(length=length, cells=cells, reserve_sum=reserve_sum, pool=pool,
+                mirrored=mirrored, reserve=reserve, alpha_code=alpha_code)
+
+
+# Admission rule
+
+def test_cells_of_packet():
+    assert qm.cells_of(1) == 1
+    assert qm.cells_of(256) == 1
+    assert qm.cells_of(257) == 2
+    assert qm.cells_of(16383) == 64
+
+
+def test_alpha_scales_free_shared_cells():
+    shared = qm.free_shared(1200, 1024, 16)
+    assert shared == 160
+    assert qm.alpha_times(0, shared) == 20
+    assert qm.alpha_times(3, shared) == 160
+    assert qm.alpha_times(6, shared) == 1280
+    assert qm.alpha_times(7, shared) == 1280
+    assert qm.alpha_times(0, 7) == 0
+    assert qm.free_shared(1000, 1024, 16) == 0
+
+
+@pytest.mark.parametrize("alpha_code, admitted_at, dropped_at", [(0, 35, 36), (3, 175, 176), (6, 1295, 1296)])
+def test_threshold_against_given_free_cells(alpha_code, admitted_at, dropped_at):
+    # F 1200, S 1024, P 16 give U 160 and a reserve of 16 above it
+    assert qm.decide(free=1200, **rule(admitted_at, alpha_code=alpha_code)) == qm.ADMIT
+    assert qm.decide(free=1200, **rule(dropped_at, alpha_code=alpha_code)) == qm.THRESHOLD
+
+
+def test_reserve_admits_with_no_shared_cells():
+    assert qm.decide(free=1000, **rule(16)) == qm.ADMIT
+    assert qm.decide(free=1000, **rule(17)) == qm.THRESHOLD
+    assert qm.decide(free=1000, **rule(0, reserve=0)) == qm.ADMIT
+    assert qm.decide(free=1000, **rule(1, reserve=0)) == qm.THRESHOLD
+
+
+def test_exhaustion_margin_counts_pipeline_and_mirror_pool():
+    # n 3, margin 4, P - M 16 - 6
+    assert qm.decide(free=16, **rule(0, cells=3, mirrored=6)) == qm.EXHAUSTION
+    assert qm.decide(free=17, **rule(0, cells=3, mirrored=6, reserve_sum=0)) == qm.ADMIT
+
+
+def test_lag_window_gives_every_outcome_between_its_ends():
+    outcomes = qm.decisions_in_window(16, 1200, **rule(36, alpha_code=0, cells=3, mirrored=6))
+    assert outcomes == {qm.EXHAUSTION, qm.THRESHOLD}
+    assert qm.decisions_in_window(1200, 1200, **rule(35, alpha_code=0)) == {qm.ADMIT}
+
+
+def test_ce_above_step_threshold_and_not_at_it():
+    assert not qm.marked(5, 1, 5)
+    assert qm.marked(6, 1, 5)
+    assert not qm.marked(6, 0, 5)
+
+
+# Registers and counters
+
+def test_settings_word_and_alpha_code_seven():
+    assert qm.RESET_SETTINGS == (3 << 28) | (256 << 14) | 16
+    assert qm.unpack_settings(qm.pack_settings(100, 300, 7)) == (100, 300, 6)
+    assert qm.unpack_settings((7 << 28) | 5) == (5, 0, 6)
+
+
+def test_register_map():
+    assert qm.register(0x003F) == ("queue_settings", 63, "RW")
+    assert qm.register(0x0085) == ("queue_length", 5, "RO")
+    assert qm.register(0x0140) == ("counter_word1", 0, "RO")
+    assert qm.register(0x0217) == ("free_count", None, "RO")
+    assert qm.register(0x00C0) is None
+    assert qm.register(0x0204) is None
+    model = qm.Slice()
+    assert model.write(0x0217, 1) == qm.KIND_ADDRESS_ERROR
+    assert model.write(0x0300, 1) == qm.KIND_ADDRESS_ERROR
+    assert model.write(0x0200, 0x1FF) == qm.KIND_WRITE_DONE
+    assert model.read(0x0200) == (qm.KIND_READ_DATA, 0xFF)
+    assert model.read(0x0217) == (qm.KIND_READ_DATA, 8192)
+
+
+def test_counter_words():
+    word = qm.counter_word0(3, (1 << 40) + 70)
+    assert qm.split_word0(word) == (3, 70)
+    assert qm.counter_word0(1 << 24, 0) == 0
+    assert qm.split_word1(qm.counter_word1(2, 36)) == (2, 36)
+
+
+# Ring frames
+
+def test_header_fields():
+    word = qm.ring_header(qm.KIND_READ, 2, 5, 0x0217)
+    assert word == 0x22500217
+    assert qm.parse_header(word) == {"kind": 2, "hops": 2, "tag": 5, "address": 0x0217}
+
+
+def test_forward_takes_own_requests_and_lowers_hops():
+    write_here = qm.ring_header(qm.KIND_WRITE, 0, 1, 0x0200)
+    read_beyond = qm.ring_header(qm.KIND_READ, 3, 2, 0x0100)
+    other_response = qm.ring_header(qm.KIND_READ_DATA, 0, 4, 0x0101)
+    slots = [write_here, 0x12345678, None, read_beyond, other_response, 1, 2, None]
+    out, taken = qm.forward(slots)
+    assert taken == [[write_here, 0x12345678]]
+    assert out == [None, None, None, read_beyond - (1 << 24), other_response, 1, 2, None]
+
+
+def test_response_goes_into_first_run_long_enough():
+    out = [None, 7, None, None, 8, None, None, None, None]
+    words = qm.response_frame(qm.ring_header(qm.KIND_READ, 0, 3, 0x0140), qm.KIND_READ_DATA, (5 << 32) | 6)
+    assert words == [qm.ring_header(qm.KIND_READ_DATA, 0, 3, 0x0140), 5, 6]
+    assert qm.place_response(out, words) == 5
+    assert qm.place_response([None, 1], [1, 2]) is None
+
+
+# Drop reports
+
+def test_flow_cache_window_and_wrap():
+    cache = qm.FlowCache()
+    cache.record(0xABCDEF01, 10)
+    assert cache.suppresses(0xABCDEF01, 109, 100)
+    assert not cache.suppresses(0xABCDEF01, 110, 100)
+    assert not cache.suppresses(0xABCDEE01, 20, 100)
+    assert cache.suppresses(0xABCDEF01, 10 + (1 << 32), 100)
+
+
+def dropping_slice():
+    model = qm.Slice()
+    model.write(0x0001, qm.pack_settings(0, 256, 3))
+    model.write(0x0002, qm.pack_settings(10000, 256, 3))
+    model.enqueue(100, 1, 1, 1, 64, 64, flow=0x100)
+    return model
+
+
+def test_dropped_first_cells_in_consecutive_cycles():
+    model = dropping_slice()
+    first = model.enqueue(200, 1, 1, 1, 64, 64, flow=0x201)
+    second = model.enqueue(201, 1, 1, 1, 64, 64, flow=0x302)
+    third = model.enqueue(203, 1, 1, 1, 64, 64, flow=0x403)
+    assert first[0] is False and first[2]["ptr"] == first[1] and first[2]["reason"] == 0
+    assert second == (True, 0, None)
+    assert third[2] is not None
+    assert model.unreported == 1
+    assert model.mirrored == 2
+
+
+def test_suppression_and_mirror_pool():
+    model = dropping_slice()
+    model.write(0x0200, 1)
+    kept = model.enqueue(200, 1, 1, 1, 64, 64, flow=0x201)
+    assert model.enqueue(210, 1, 1, 1, 64, 64, flow=0x301)[0] is True
+    model.release(220, kept[1], mirror=True)
+    assert model.enqueue(230, 1, 1, 1, 64, 64, flow=0x201)[0] is True
+    assert model.enqueue(240, 1, 1, 1, 64, 64, flow=0x301)[2]["queue"] == 1
+    assert model.unreported == 2
+    assert qm.split_word0(model.read(0x0101)[1]) == (4, 256)
+
+
+def test_cells_of_dropped_packet_are_discarded():
+    model = dropping_slice()
+    assert model.enqueue(300, 1, 1, 0, 256, 300, flow=0x501)[2]["bytes"] == 300
+    assert model.enqueue(301, 1, 0, 1, 44) == (True, 0, None)
+    assert model.enqueue(302, 1, 0, 1, 44) == (True, 0, None)
+
+
+# Queues
+
+def test_visibility_four_edges_after_descriptor():
+    model = qm.Slice()
+    discard, ptr, _ = model.enqueue(10, 7, 1, 1, 100, 100)
+    assert not discard
+    assert model.dequeue(13, 7) is None
+    cell = model.dequeue(14, 7)
+    assert (cell.ptr, cell.bytes, cell.first, cell.last, cell.ce) == (ptr, 100, 1, 1, False)
+
+
+def test_queue_status_rise_and_fall():
+    model = qm.Slice()
+    model.enqueue(10, 3, 1, 1, 64, 64)
+    assert not model.qstat(14, 3)
+    assert model.qstat(15, 3)
+    assert model.dequeue(20, 3) is not None
+    assert model.qstat(21, 3)
+    assert not model.qstat(22, 3)
+
+
+def test_length_counts_cells_not_yet_visible():
+    model = qm.Slice()
+    model.write(0x0004, qm.pack_settings(0, 1, 3))
+    model.enqueue(10, 4, 1, 1, 64, 64, ecn=1)
+    model.enqueue(11, 4, 1, 1, 64, 64, ecn=1)
+    model.enqueue(12, 4, 1, 1, 64, 64, ecn=1)
+    marks = [model.dequeue(edge, 4).ce for edge in (20, 21, 22)]
+    assert marks == [False, False, True]
+
+
+def test_watermark_of_multi_cell_packet():
+    model = qm.Slice()
+    for index in range(36):
+        model.enqueue(10 + index, 5, index == 0, index == 35, 256, 36 * 256)
+    assert qm.split_word1(model.read(0x0145)[1]) == (0, 36)
+
+
+def test_watermark_counts_same_cycle_dequeue_first():
+    for dequeued, watermark in ((True, 2), (False, 3)):
+        model = qm.Slice()
+        model.enqueue(10, 6, 1, 1, 64, 64)
+        model.enqueue(11, 6, 1, 1, 64, 64)
+        model.enqueue(20, 6, 1, 1, 64, 64)
+        if dequeued:
+            model.dequeue(23, 6)
+        assert qm.split_word1(model.read(0x0146)[1]) == (0, watermark)
+
+
+def test_release_into_full_bank_is_an_error():
+    model = qm.Slice()
+    model.release(5, 100)
+    assert model.release_errors == 1
+    assert model.free_count() == 8192
