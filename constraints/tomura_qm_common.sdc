@@ -1,0 +1,47 @@
+# Tomura-QM constraints common to all modes
+
+# Port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port delays of one interface, as a share of its clock's period
+proc set_port_budget {outside period share patterns} {
+    set inputs [get_ports -quiet -filter "direction == input" $patterns]
+    set outputs [get_ports -quiet -filter "direction == output" $patterns]
+    set delay [expr {$period * $share}]
+    if {[llength $inputs]} {
+        set_input_delay {*}$outside -max $delay $inputs
+        set_input_delay {*}$outside -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $delay $outputs
+        set_output_delay {*}$outside -min 0 $outputs
+    }
+}
+
+# Derates on cells and wires
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the memories by 10% because their Liberty holds only a typical view.
+set memories [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# The ring crossing is a request and acknowledge handshake on held data, qualified by synchronized toggles.
+# Bound each direction to one core period so the held word settles before its toggle is seen, and drop hold,
+# which means nothing between asynchronous clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Both resets assert asynchronously, into the reset synchronizers and straight onto the gated ready and valid
+# outputs, and release through the synchronizers. They get no input delay. Bound each to its own domain's period
+# and drop hold, since the release is resynchronized.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
+set_false_path -hold -from [get_ports ring_rst_n]
