@@ -1,0 +1,96 @@
+# Tomura-QM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+TOP := tomura_qm
+BUILD := build
+CLASSES ?= 8
+RTL := $(sort $(wildcard rtl/*.sv))
+MEMORIES := fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+
+include tools/tools.mk
+
+# Content stamps: a stamp is rewritten only when its file's hash changes, so a stage
+# is redone when the content of an input changes and not when its date does.
+STAMPS := $(BUILD)/stamps
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
+$(STAMPS)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Record make settings that steer a stage, so that changing them redoes it
+$(STAMPS)/synth.config: FORCE
+	@mkdir -p $(@D)
+	@echo "CLASSES=$(CLASSES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+.PHONY: FORCE all synth floorplan place report equiv early check-floorplan ci-flow sizing clean
+
+all: place
+
+# Synthesis
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+$(SYNTH_NETLIST): $(call stamps,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc)) $(STAMPS)/synth.config
+	$(call run_synthesis,$(BUILD)/synth,CLASSES=$(CLASSES))
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, pins, power grid and scan flops
+FLOW := $(BUILD)/flow
+LOGS := $(BUILD)/logs
+FLOW_COMMON := flow/settings.tcl
+$(FLOW)/2_floorplan.odb: $(call stamps,flow/floorplan.tcl flow/macros.tcl flow/memories.tcl $(FLOW_COMMON) $(SYNTH_NETLIST))
+	$(call run_layout,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
+$(FLOW)/3_pins.odb: $(call stamps,flow/pins.tcl flow/memories.tcl flow/south_pins.csv $(FLOW_COMMON) $(FLOW)/2_floorplan.odb)
+	$(call run_layout,flow/pins.tcl,$(LOGS)/3_pins.log)
+$(FLOW)/4_pdn.odb: $(call stamps,flow/pdn.tcl $(FLOW_COMMON) $(FLOW)/3_pins.odb)
+	$(call run_layout,flow/pdn.tcl,$(LOGS)/4_pdn.log)
+$(FLOW)/5_scan.odb: $(call stamps,flow/scan_replace.tcl flow/scan.tcl $(FLOW_COMMON) $(FLOW)/4_pdn.odb)
+	$(call run_layout,flow/scan_replace.tcl,$(LOGS)/5_scan.log)
+floorplan: $(FLOW)/5_scan.odb
+
+# Placement, scan stitching and legalization
+PLACE_LOAD := flow/load.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)
+$(FLOW)/6_global.odb: $(call stamps,flow/global_place.tcl $(PLACE_LOAD) $(FLOW)/5_scan.odb)
+	$(call run_layout,flow/global_place.tcl,$(LOGS)/6_global.log)
+$(FLOW)/7_stitch.odb: $(call stamps,flow/scan_stitch.tcl flow/scan.tcl $(FLOW_COMMON) $(FLOW)/6_global.odb)
+	$(call run_layout,flow/scan_stitch.tcl,$(LOGS)/7_stitch.log)
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+$(PLACED_DEF): $(call stamps,flow/detail_place.tcl $(PLACE_LOAD) $(FLOW)/7_stitch.odb)
+	$(call run_layout,flow/detail_place.tcl,$(LOGS)/8_place.log)
+place: $(PLACED_DEF)
+
+# Placement report and picture
+report: $(PLACED_DEF)
+	$(call run_layout,scripts/report_place.tcl,$(BUILD)/place/report.txt)
+	cat $(BUILD)/place/report.txt | grep -v ORD-2011
+	$(call run_picture,$(PLACED_DEF),$(BUILD)/place/layout.png)
+
+# Equivalence of the stitched netlist with the RTL
+equiv: $(PLACED_DEF)
+	$(call run_equivalence,$(BUILD)/place/$(TOP).v)
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/early
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 tests/check_floorplan_test.py $(PLACED_DEF) $(BUILD)/place/damaged.def
+
+ci-flow: synth floorplan place equiv early check-floorplan
+
+# Cell counts at 64 and 48 queues
+sizing: $(call stamps,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc))
+	$(call run_synthesis,$(BUILD)/sizing/8,CLASSES=8)
+	$(call run_synthesis,$(BUILD)/sizing/6,CLASSES=6)
+
+clean:
+	rm -rf $(BUILD)/*
+
+# Kit cell models for local simulation
+sim-models: $(CELL_MODELS)
+.PHONY: sim-models

@@ -1,0 +1,48 @@
+# Tomura-QM flow settings
+
+# Design and kit
+set top tomura_qm
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set build_dir $::env(FLOW_BUILD)
+set threads 4
+set flavours {R L SL}
+set memories {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_* SDF* ICG*}
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_margin 2.16
+set south_band_rows 56
+set target_utilization 0.52
+set macro_halo 2.0
+set free_channel 12.0
+set free_pair_gap 4.0
+set link_channel 20.0
+set state_share 0.55
+set tap_distance 25
+
+# Pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set south_pin_pitch 0.432
+set south_regions {rel 1 enq 1 ptr 1 deq 3 cell 3 qstat 3 drop 5 ring 5}
+
+# Power grid
+set strap_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 21.6
+
+# Placement
+set place_density 0.62
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Scan
+set clk_chains 8
+set ring_chains 1

@@ -1,0 +1,37 @@
+Sizing at 64 and 48 queues
+==========================
+
+The RTL was synthesized at both settings of ``CLASSES`` with ``make sizing``,
+which runs the flow's synthesis script at the slow corner and the 1,156 ps
+clock. Counts are all cells of the netlist, memories included, as synthesis
+reports them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CLASSES``
+     - Queues
+     - Cells
+     - Registers
+     - Area (um2, memories included)
+   * - 8
+     - 64
+     - 50,261
+     - 12,002
+     - 27,767
+   * - 6
+     - 48
+     - 45,220
+     - 10,658
+     - 26,949
+
+The 64-queue count lies 261 cells above 50,000 and the 48-queue count 4,780
+below it, so the 64-queue count is the nearer one. ``CLASSES`` stays 8.
+
+The outcome was settled before the pin-order file ``flow/south_pins.csv`` was
+written in its final form. The port widths do not depend on ``CLASSES``, so
+the file is the same for either setting.
+
+Earlier counts of the same day, on RTL that was still being written and with
+the kit's full adder allowed, were 59,587 and 52,675 cells. Those would have
+chosen 48 queues, so the rule must be run again if the RTL grows.
