@@ -258,7 +258,7 @@ For a first cell sampled at edge *e* for queue *q*, with *n* = ceil(bytes /
 * *F* is the number of free pointers that can be allocated. It lags the
   allocations and releases by up to 4 cycles.
 * *P* is the mirror pool's size and *M* the number of kept first cells not yet
-  released on the mirror lane.
+  released on the mirror lane. *M* lags like *F*.
 * *S* is the sum of the 64 queues' reserves.
 * The free shared cells are *U* = max(0, *F* - *S* - *P*).
 * alpha is 2 to the power (code - 3), for the queue's alpha code 0 to 6.
@@ -317,6 +317,8 @@ the four link write queues holds six entries or more, and for one cycle after
 a link word is read with a detected error. In that last case the responses to
 requests that were already taken may come up to 2 cycles late. They still
 come in order, and the cells are those that a clean read would have given.
+The queue update of a delayed request, and with it ``qstat_nonempty`` and the
+queue length, moves by the same delay.
 
 Queue status
 ~~~~~~~~~~~~
@@ -559,8 +561,9 @@ under Dequeue.
 
 A double-bit error in a link word read for a dequeue is counted and logged.
 The cell whose request read it is delivered normally. The rest of that queue
-is lost: the queue becomes empty, its later requests get ``cell_none`` = 1
-until new cells arrive, and the pointers of the lost cells stay out of the
+is lost: the queue becomes empty two cycles after the bad read, its later
+requests get ``cell_none`` = 1 until new cells arrive, a cell appended to it
+in the cycle after the bad read is lost with the rest, and the pointers of the lost cells stay out of the
 free lists until the next core reset.
 
 A double-bit error in a free-list word is counted and logged, and the word's

@@ -475,7 +475,11 @@ placement. With about 10,000 scan flops in ``clk`` (an estimate), a chain
 holds about 1,250, and one load at 100 MHz takes about 12.5 us.
 
 Clock gates are kit ICG cells behind ``qm_clock_gate``. The queue state has
-one for each queue, enabled by that queue's update, settings write or reset.
+four for each queue (head, tail, length and settings), each enabled by the
+update that writes its field or by reset. One gate for a whole queue would
+need a hold multiplexer on every field that the update leaves alone, and the
+kit has no two-input multiplexer cell, so the four gates are smaller. The
+link write queues have one gate for each slot, 32 in all.
 Their ``SE`` pin is ``scan_en``, so shift clocks all flops. ``scan_en``
 reaches the scan flops and clock gates through a buffer tree of its own. It
 is held at 0 in ``func`` and timed as an input in ``shift``, with 40% of the

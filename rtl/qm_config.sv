@@ -75,6 +75,11 @@ module qm_config #(
   localparam logic [15:0] ADDR_FREE_COUNT = 16'h0217;
   localparam logic [15:0] ADDR_STATUS = 16'h0218;
 
+  logic        req_valid;
+  logic        req_write;
+  logic [15:0] req_addr;
+  logic [31:0] req_data;
+
   logic        queue_exists;
   logic        hit_settings;
   logic        hit_length;
@@ -96,18 +101,36 @@ module qm_config #(
   logic [31:0] unreported_drops;
   logic [31:0] last_double;
 
-  // decode the request
-  assign queue_exists = 32'(core_req_addr[5:0]) < QUEUES;
-  assign hit_settings = core_req_addr[15:6] == 10'h000 && queue_exists;
-  assign hit_length = core_req_addr[15:6] == 10'h002 && queue_exists;
-  assign hit_counter = core_req_addr[15:7] == 9'h002 && queue_exists;
+  // register the request next to the registers it writes
+  // The crossing's request registers sit far away, so a cycle of the slow ring is spent here.
+  always_ff @(posedge clk) begin
+    if (!rst_n || core_cancel) begin
+      req_valid <= 1'b0;
+    end else begin
+      req_valid <= core_req_valid;
+    end
+  end
 
-  assign global_writable = core_req_addr[15:2] == 14'h0080;
+  always_ff @(posedge clk) begin
+    if (core_req_valid) begin
+      req_write <= core_req_write;
+      req_addr <= core_req_addr;
+      req_data <= core_req_data;
+    end
+  end
+
+  // decode the request
+  assign queue_exists = 32'(req_addr[5:0]) < QUEUES;
+  assign hit_settings = req_addr[15:6] == 10'h000 && queue_exists;
+  assign hit_length = req_addr[15:6] == 10'h002 && queue_exists;
+  assign hit_counter = req_addr[15:7] == 9'h002 && queue_exists;
+
+  assign global_writable = req_addr[15:2] == 14'h0080;
 
   always_comb begin
     global_readable = 1'b1;
     global_data = '0;
-    case (core_req_addr)
+    case (req_addr)
       ADDR_POOL_SIZE:      global_data[7:0] = cfg_pool_size;
       ADDR_WINDOW:         global_data[31:0] = cfg_window;
       ADDR_LINK_INJECT:    global_data[14:0] = link_inject;
@@ -126,7 +149,7 @@ module qm_config #(
   end
 
   // store alpha code 7 as 6
-  assign alpha_code = (core_req_data[30:28] == 3'd7) ? 3'd6 : core_req_data[30:28];
+  assign alpha_code = (req_data[30:28] == 3'd7) ? 3'd6 : req_data[30:28];
 
   // answer requests
   always_ff @(posedge clk) begin
@@ -141,8 +164,8 @@ module qm_config #(
       count_read_valid <= 1'b0;
       cfg_queue_we <= 1'b0;
 
-      if (core_req_valid) begin
-        if (core_req_write) begin
+      if (req_valid) begin
+        if (req_write) begin
           core_rsp_valid <= 1'b1;
           if (hit_settings) begin
             cfg_queue_we <= 1'b1;
@@ -184,13 +207,13 @@ module qm_config #(
 
   // register the queue index for the settings mux, which sits across the block
   always_ff @(posedge clk) begin
-    if (core_req_valid) begin
-      cfg_queue_rindex <= core_req_addr[5:0];
-      cfg_queue_index <= core_req_addr[5:0];
-      cfg_queue_wdata <= {alpha_code, core_req_data[27:0]};
+    if (req_valid) begin
+      cfg_queue_rindex <= req_addr[5:0];
+      cfg_queue_index <= req_addr[5:0];
+      cfg_queue_wdata <= {alpha_code, req_data[27:0]};
       wait_queue_length <= hit_length;
-      count_read_word <= core_req_addr[6];
-      count_read_queue <= core_req_addr[5:0];
+      count_read_word <= req_addr[6];
+      count_read_queue <= req_addr[5:0];
     end
   end
 
@@ -212,12 +235,12 @@ module qm_config #(
         free_inject[15] <= 1'b0;
       end
 
-      if (core_req_valid && core_req_write && !core_cancel) begin
-        case (core_req_addr)
-          ADDR_POOL_SIZE:   cfg_pool_size <= core_req_data[7:0];
-          ADDR_WINDOW:      cfg_window <= core_req_data;
-          ADDR_LINK_INJECT: link_inject <= {core_req_data[14:8], 1'b0, core_req_data[6:0]};
-          ADDR_FREE_INJECT: free_inject <= core_req_data[15:0];
+      if (req_valid && req_write && !core_cancel) begin
+        case (req_addr)
+          ADDR_POOL_SIZE:   cfg_pool_size <= req_data[7:0];
+          ADDR_WINDOW:      cfg_window <= req_data;
+          ADDR_LINK_INJECT: link_inject <= {req_data[14:8], 1'b0, req_data[6:0]};
+          ADDR_FREE_INJECT: free_inject <= req_data[15:0];
           default:          ;
         endcase
       end

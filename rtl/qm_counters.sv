@@ -44,6 +44,7 @@ module qm_counters (
   logic [13:0] s1_peak;
 
   logic        s2_valid;
+  logic        s2_read;
   logic        s2_word;
   logic [5:0]  s2_queue;
   logic [13:0] s2_bytes;
@@ -149,17 +150,20 @@ module qm_counters (
     end
   end
 
+  // return a read from the add stage, where its word waits as s2_old
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || count_read_cancel) begin
+      s2_read <= 1'b0;
       count_read_done <= 1'b0;
     end else begin
-      count_read_done <= s1_read && !count_read_cancel;
+      s2_read <= s1_read;
+      count_read_done <= s2_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s1_read) begin
-      count_read_data <= s1_current;
+    if (s2_read) begin
+      count_read_data <= s2_old;
     end
   end
 

@@ -23,9 +23,20 @@ module qm_drop_report (
   localparam int TAG_LSB = 39;
 
   logic [31:0] now;
+  logic        now_low_last;
+  logic        now_last;
   logic [31:0] window_first;
+  logic        first_low_last;
+  logic        first_last;
   logic        window_empty;
   logic        window_wraps;
+
+  logic [31:0] window_used;
+  logic [31:0] window_inverse;
+  logic [1:0]  reload_step;
+  logic [17:0] reload_low;
+  logic [15:0] reload_high_now;
+  logic [16:0] reload_high;
 
   logic        init_active;
   logic [7:0]  init_index;
@@ -50,19 +61,79 @@ module qm_drop_report (
   logic        before_now;
   logic        in_window;
   logic        suppressed;
+  logic        pool_room;
 
-  // count cycles and precompute the window bounds for the next cycle
+  // count cycles in two halves with a carry flag set one cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now <= '0;
+      now_low_last <= 1'b0;
+    end else begin
+      now[15:0] <= now[15:0] + 16'd1;
+      if (now_low_last) begin
+        now[31:16] <= now[31:16] + 16'd1;
+      end
+      now_low_last <= now[15:0] == 16'hfffe;
+    end
+  end
+
+  assign now_last = now_low_last && now[31:16] == 16'hffff;
+  assign first_last = first_low_last && window_first[31:16] == 16'hffff;
+
+  // rebuild the window start over two cycles when the window changes
+  // The start then runs beside now, now - W + 1. A rebuild waits while now is about to wrap,
+  // so that the carry of its sum also tells whether the window wraps past zero.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_used <= '0;
+      reload_step <= '0;
+    end else begin
+      case (reload_step)
+        2'd0: begin
+          if (cfg_window != window_used && !(now[31:16] == 16'hffff && now[15:4] == 12'hfff)) begin
+            window_used <= cfg_window;
+            reload_step <= 2'd1;
+          end
+        end
+        2'd1: reload_step <= 2'd2;
+        default: reload_step <= 2'd0;
+      endcase
+    end
+  end
+
+  // sum now + ~W + 4 by halves, which is the start two cycles later
+  assign window_inverse = ~window_used;
+
+  always_ff @(posedge clk) begin
+    reload_low <= 18'(now[15:0]) + 18'(window_inverse[15:0]) + 18'd4;
+    reload_high_now <= now[31:16];
+  end
+
+  assign reload_high = 17'(reload_high_now) + 17'(window_inverse[31:16]) + 17'(reload_low[17:16]);
+
+  // advance the window start with now, or load the rebuilt one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       window_first <= '0;
+      first_low_last <= 1'b0;
       window_empty <= 1'b1;
       window_wraps <= 1'b0;
+    end else if (reload_step == 2'd2) begin
+      window_first <= {reload_high[15:0], reload_low[15:0]};
+      first_low_last <= reload_low[15:0] == 16'hffff;
+      window_empty <= window_used == '0;
+      window_wraps <= !reload_high[16];
     end else begin
-      now <= now + 32'd1;
-      window_first <= now + 32'd2 - cfg_window;
-      window_empty <= cfg_window == '0;
-      window_wraps <= now + 32'd1 < cfg_window - 32'd1;
+      window_first[15:0] <= window_first[15:0] + 16'd1;
+      if (first_low_last) begin
+        window_first[31:16] <= window_first[31:16] + 16'd1;
+      end
+      first_low_last <= window_first[15:0] == 16'hfffe;
+      if (first_last) begin
+        window_wraps <= 1'b0;
+      end else if (now_last) begin
+        window_wraps <= 1'b1;
+      end
     end
   end
 
@@ -124,18 +195,31 @@ module qm_drop_report (
     lookup_index <= lookup_flow[7:0];
   end
 
-  assign keep_allowed = lookup_done && pool_count < cfg_pool_size;
+  assign keep_allowed = lookup_done && pool_room;
 
   // count kept first cells until the mirror side releases them
+  // The room test for the next cycle is formed for each step of the count, so the late
+  // report only picks one. A pool size write reaches it a cycle later.
+  logic pool_up;
+  logic pool_down;
+
+  assign pool_up = report && !(mirror_release && pool_count != '0);
+  assign pool_down = !report && mirror_release && pool_count != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_count <= '0;
+      pool_room <= 1'b0;
       unreported_drop <= 1'b0;
     end else begin
-      if (report && !(mirror_release && pool_count != '0)) begin
+      if (pool_up) begin
         pool_count <= pool_count + 8'd1;
-      end else if (!report && mirror_release && pool_count != '0) begin
+        pool_room <= 9'(pool_count) + 9'd1 < 9'(cfg_pool_size);
+      end else if (pool_down) begin
         pool_count <= pool_count - 8'd1;
+        pool_room <= pool_count - 8'd1 < cfg_pool_size;
+      end else begin
+        pool_room <= pool_count < cfg_pool_size;
       end
       unreported_drop <= drop_first && !report;
     end

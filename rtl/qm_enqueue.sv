@@ -118,35 +118,43 @@ module qm_enqueue (
   end
 
   // derive the unused shared cells and the exhaustion limit from the lagging counts
-  // The pool count is delayed once more so that it moves together with free_count.
+  // The pool count is delayed once more so that it moves together with free_count. The terms
+  // without free_count are summed a cycle ahead, which only delays a ring write by a cycle.
+  logic [20:0]        reserved_cells;
+  logic signed [15:0] pool_margin;
   logic signed [20:0] shared_difference;
   logic [13:0]        shared_free;
   logic [7:0]         pool_count;
-  logic [7:0]         pool_delayed;
   logic signed [15:0] exhaust_base;
 
-  assign shared_difference = 21'(free_count) - 21'(reserve_sum) - 21'(cfg_pool_size);
+  assign shared_difference = 21'(free_count) - reserved_cells;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reserved_cells <= '0;
+      pool_margin <= '0;
       shared_free <= '0;
-      pool_delayed <= '0;
       exhaust_base <= '0;
     end else begin
+      reserved_cells <= 21'(reserve_sum) + 21'(cfg_pool_size);
+      pool_margin <= 16'(pool_count) - 16'(cfg_pool_size) - PIPELINE_CELLS;
       shared_free <= (shared_difference < 0) ? 14'd0 : shared_difference[13:0];
-      pool_delayed <= pool_count;
-      exhaust_base <= 16'(free_count) + 16'(pool_delayed) - 16'(cfg_pool_size) - PIPELINE_CELLS;
+      exhaust_base <= 16'(free_count) + pool_margin;
     end
   end
 
-  // read the queue and precompute its threshold
-  logic [6:0]  e0_cells;
-  logic        e0_exhaust;
-  logic [2:0]  alpha_code;
-  logic [16:0] alpha_share;
-  logic [17:0] e0_threshold;
-  logic [1:0]  e0_ahead;
-  logic        e0_next_match;
+  // read the queue and compare what does not depend on the previous descriptors
+  // The threshold test L - R >= max(1, alpha * U) is split so that E0 forms L - R and the
+  // share side by side, and E1 only compares them.
+  logic [6:0]         e0_cells;
+  logic               e0_exhaust;
+  logic [2:0]         alpha_code;
+  logic [16:0]        alpha_share;
+  logic [16:0]        e0_share;
+  logic signed [14:0] e0_excess;
+  logic [3:0]         e0_over_step;
+  logic [1:0]         e0_ahead;
+  logic               e0_next_match;
 
   assign adm_queue = e0_queue;
   assign e0_cells = 7'(e0_pkt_bytes[13:8]) + 7'(e0_pkt_bytes[7:0] != '0);
@@ -154,7 +162,14 @@ module qm_enqueue (
 
   assign alpha_code = (adm_alpha == 3'd7) ? 3'd6 : adm_alpha;
   assign alpha_share = 17'((20'(shared_free) << alpha_code) >> 3);
-  assign e0_threshold = 18'(adm_reserve) + ((alpha_share == '0) ? 18'd1 : 18'(alpha_share));
+  assign e0_share = (alpha_share == '0) ? 17'd1 : alpha_share;
+  assign e0_excess = $signed(15'(adm_length)) - $signed(15'(adm_reserve));
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      e0_over_step[j] = 15'(adm_length) + 15'(j) > 15'(adm_ecn_threshold);
+    end
+  end
 
   // count admitted cells of this queue that the length register does not hold yet
   logic        e1_valid;
@@ -175,9 +190,9 @@ module qm_enqueue (
   logic        e1_ecn;
   logic [31:0] e1_flow;
   logic        e1_exhaust;
-  logic [17:0] e1_threshold;
-  logic [13:0] e1_length;
-  logic [13:0] e1_step;
+  logic [16:0] e1_share;
+  logic signed [14:0] e1_excess;
+  logic [3:0]  e1_over_step;
   logic [1:0]  e1_ahead;
   logic        e1_next_match;
 
@@ -199,9 +214,9 @@ module qm_enqueue (
     e1_ecn <= e0_ecn;
     e1_flow <= e0_flow;
     e1_exhaust <= e0_exhaust;
-    e1_threshold <= e0_threshold;
-    e1_length <= adm_length;
-    e1_step <= adm_ecn_threshold;
+    e1_share <= e0_share;
+    e1_excess <= e0_excess;
+    e1_over_step <= e0_over_step;
     e1_ahead <= e0_ahead;
     e1_next_match <= e0_next_match;
   end
@@ -212,10 +227,11 @@ module qm_enqueue (
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      over_threshold[j] = 18'(e1_length) + 18'(j) >= e1_threshold;
-      over_step[j] = 18'(e1_length) + 18'(j) > 18'(e1_step);
+      over_threshold[j] = 18'(e1_excess) + 18'(j) >= $signed({1'b0, e1_share});
     end
   end
+
+  assign over_step = e1_over_step;
 
   // close the admission loop on the previous descriptor's admit
   logic packet_admit;

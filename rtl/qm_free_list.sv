@@ -148,7 +148,6 @@ module qm_free_list (
   // per-bank results gathered for the allocator and the counts
   logic [3:0]        bank_ready;
   logic [3:0][10:0]  bank_row;
-  logic [3:0]        bank_pop;
   logic [3:0][1:0]   bank_accepted;
   logic [3:0][3:0]   bank_lost;
   logic [3:0]        bank_release_error;
@@ -218,7 +217,9 @@ module qm_free_list (
     logic               mirror_here;
     logic               egress_accept;
     logic               mirror_accept;
-    logic [3:0]         push_base;
+    logic [1:0][3:0]    option_base;
+    logic [1:0][3:0]    option_total;
+    logic [1:0][10:0][10:0] option_row;
     logic [3:0]         push_total;
     logic [10:0][10:0]  merged_row;
     logic               handoff;
@@ -245,7 +246,9 @@ module qm_free_list (
     logic [3:0]         incoming_count;
     logic [9:0][10:0]   incoming_row;
     logic [3:0]         slot0_left;
+    logic               slot0_ends;
     logic [3:0]         lost;
+    logic [3:0]         lost_delayed;
 
     // find where this bank's next pointer comes from
     assign in_flight = read_issued || read_loaded;
@@ -254,10 +257,9 @@ module qm_free_list (
     assign bank_ready[b] = slot0_count != '0 || (direct && push_count != '0);
     assign bank_row[b] = (slot0_count != '0) ? top_row(slot0_row, slot0_count) : top_row(push_row, push_count);
 
-    assign pop = alloc_take && alloc_ready && chosen == 2'(b);
+    assign pop = alloc_take && bank_ready[b] && chosen == 2'(b);
     assign pop_slot = pop && slot0_count != '0;
     assign pop_push = pop && slot0_count == '0;
-    assign bank_pop[b] = pop;
 
     // accept releases while the bank holds fewer than all its pointers
     assign egress_here = egress_valid && egress_ptr[12:11] == 2'(b);
@@ -267,23 +269,29 @@ module qm_free_list (
     assign bank_accepted[b] = 2'(egress_accept) + 2'(mirror_accept);
     assign bank_release_error[b] = (egress_here && !egress_accept) || (mirror_here && !mirror_accept);
 
-    // merge the accepted releases into the push word
+    // merge the accepted releases into the push word, without and with a pop from it
+    // Both merges are formed ahead because the pop is known late.
     always_comb begin
-      push_base = push_count - 4'(pop_push);
-      push_total = push_base + 4'(egress_accept) + 4'(mirror_accept);
-      for (int i = 0; i <= SLOTS; i++) begin
-        merged_row[i] = (i < SLOTS) ? push_row[i] : '0;
-        if (egress_accept && push_base == 4'(i)) begin
-          merged_row[i] = egress_ptr[10:0];
-        end
-        if (mirror_accept && push_base + 4'(egress_accept) == 4'(i)) begin
-          merged_row[i] = mirror_ptr[10:0];
+      for (int p = 0; p < 2; p++) begin
+        option_base[p] = push_count - 4'(p);
+        option_total[p] = option_base[p] + 4'(egress_accept) + 4'(mirror_accept);
+        for (int i = 0; i <= SLOTS; i++) begin
+          option_row[p][i] = (i < SLOTS) ? push_row[i] : '0;
+          if (egress_accept && option_base[p] == 4'(i)) begin
+            option_row[p][i] = egress_ptr[10:0];
+          end
+          if (mirror_accept && option_base[p] + 4'(egress_accept) == 4'(i)) begin
+            option_row[p][i] = mirror_ptr[10:0];
+          end
         end
       end
     end
 
+    assign push_total = pop_push ? option_total[1] : option_total[0];
+    assign merged_row = pop_push ? option_row[1] : option_row[0];
+
     // A full push word goes straight to the pop buffer when the bank has nothing else queued.
-    assign handoff = push_total >= 4'(SLOTS);
+    assign handoff = pop_push ? option_total[1] >= 4'(SLOTS) : option_total[0] >= 4'(SLOTS);
     assign bypass = handoff && fifo_words == '0 && !flush_valid && !in_flight && !slot1_valid;
 
     always_ff @(posedge clk) begin
@@ -376,8 +384,18 @@ module qm_free_list (
     assign bank_error_row[b] = read_loaded_addr;
 
     // A word with a double-bit error is dropped, and its pointers with it.
+    // The loss is counted a cycle late, which keeps the decoder off the counts. Until then the
+    // held count is high by the lost pointers, which can only refuse a release that is an error anyway.
     assign lost = (read_loaded && double_error) ? ((read_loaded_addr == SHORT_WORD && short_pending) ? 4'd8 : 4'd10) : 4'd0;
-    assign bank_lost[b] = lost;
+    assign bank_lost[b] = lost_delayed;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lost_delayed <= '0;
+      end else begin
+        lost_delayed <= lost;
+      end
+    end
 
     // load the pop buffer from the macro or from a full push word
     always_comb begin
@@ -395,12 +413,13 @@ module qm_free_list (
     end
 
     assign slot0_left = slot0_count - 4'(pop_slot);
+    assign slot0_ends = slot0_count == '0 || (slot0_count == 4'd1 && pop);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot0_count <= '0;
         slot1_valid <= 1'b0;
-      end else if (slot0_left == '0) begin
+      end else if (slot0_ends) begin
         if (slot1_valid) begin
           slot0_count <= slot1_count;
           slot1_valid <= incoming_valid;
@@ -417,7 +436,7 @@ module qm_free_list (
     end
 
     always_ff @(posedge clk) begin
-      if (slot0_left == '0) begin
+      if (slot0_ends) begin
         if (slot1_valid) begin
           slot0_row <= slot1_row;
           slot1_row <= incoming_row;
@@ -437,7 +456,7 @@ module qm_free_list (
         held <= BANK_POINTERS;
         short_pending <= 1'b1;
       end else begin
-        held <= held + 12'(bank_accepted[b]) - 12'(pop) - 12'(lost);
+        held <= held + 12'(bank_accepted[b]) - 12'(pop) - 12'(lost_delayed);
         if (read_loaded && read_loaded_addr == SHORT_WORD) begin
           short_pending <= 1'b0;
         end
@@ -448,9 +467,12 @@ module qm_free_list (
   end
 
   // count allocatable pointers, the spare one held by the allocator included
+  // The pop comes late from the allocator, so both sums are formed and it picks one.
   logic [13:0] free_total;
   logic [2:0]  accepted_total;
   logic [5:0]  lost_total;
+  logic [13:0] free_kept;
+  logic [13:0] free_popped;
 
   always_comb begin
     accepted_total = '0;
@@ -461,12 +483,15 @@ module qm_free_list (
     end
   end
 
+  assign free_kept = free_total + 14'(accepted_total) - 14'(lost_total);
+  assign free_popped = free_total + 14'(accepted_total) - 14'(lost_total) - 14'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_total <= 14'd8192;
       free_count <= 14'd8192;
     end else begin
-      free_total <= free_total + 14'(accepted_total) - 14'(|bank_pop) - 14'(lost_total);
+      free_total <= (alloc_take && alloc_ready) ? free_popped : free_kept;
       free_count <= free_total + 14'(alloc_spare);
     end
   end

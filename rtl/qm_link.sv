@@ -81,22 +81,26 @@ module qm_link (
   end
 
   // select the word of the last read
-  logic        pend_valid;
-  logic        pend_chained;
-  logic [1:0]  pend_bank;
-  logic [10:0] pend_row;
-  logic [3:0]  pend_select;
-  logic        pend_forward;
-  logic [38:0] pend_forward_word;
+  logic             pend_valid;
+  logic             pend_chained;
+  logic [1:0]       pend_bank;
+  logic [10:0]      pend_row;
+  logic [3:0]       pend_select;
+  logic [3:0]       pend_forward;
+  logic [DEPTH-1:0] pend_slot;
   logic [3:0][38:0] bank_rdata;
-  logic [38:0] read_word;
+  logic [3:0][38:0] slot_word;
+  logic [38:0]      read_word;
 
   // This select and the address select below form the next-head loop. It
-  // takes the raw next pointer, and the check runs beside it.
+  // takes the raw next pointer, and the check runs beside it. A forwarded
+  // word comes from a queue slot picked in the read cycle, and is ready
+  // before the bank's read data.
   always_comb begin
-    read_word = pend_forward_word & {39{pend_forward}};
+    read_word = '0;
     for (int b = 0; b < 4; b++) begin
-      read_word = read_word | (bank_rdata[b] & {39{pend_select[b]}});
+      read_word = read_word | (bank_rdata[b] & {39{pend_select[b]}})
+                            | (slot_word[b] & {39{pend_forward[b]}});
     end
   end
 
@@ -108,8 +112,9 @@ module qm_link (
   assign read_ptr = link_rd_loop ? read_word[12:0] : link_rd_ptr;
 
   // banks and write queues
-  logic [3:0]       forward_hit;
-  logic [3:0][38:0] forward_word;
+  logic                       encode_hit;
+  logic [3:0]                 forward_hit;
+  logic [3:0][DEPTH-1:0]      forward_slot;
   logic [3:0]       queue_full;
   logic [3:0]       queue_busy_next;
 
@@ -143,26 +148,32 @@ module qm_link (
     );
 
     // find the newest queued word of the read row
+    // A word still in the encode stage is pushed at the coming edge into the
+    // first free slot, so the read takes it from there in the next cycle.
+    // The read bank does not drain in the read cycle, so no slot moves.
     logic [DEPTH-1:0] match;
-    logic [DEPTH-1:0] newest;
 
     always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
         match[i] = (4'(i) < count) & (entry_row[i] == read_ptr[10:0]);
       end
       for (int i = 0; i < DEPTH; i++) begin
-        newest[i] = match[i];
+        forward_slot[b][i] = encode_hit ? (4'(i) == count) : match[i];
         for (int j = i + 1; j < DEPTH; j++) begin
-          newest[i] = newest[i] & ~match[j];
+          forward_slot[b][i] = forward_slot[b][i] & (encode_hit | ~match[j]);
         end
-      end
-      forward_word[b] = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        forward_word[b] = forward_word[b] | ({39{newest[i]}} & entry_word[i]);
       end
     end
 
     assign forward_hit[b] = |match;
+
+    // pick the forwarded slot
+    always_comb begin
+      slot_word[b] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_word[b] = slot_word[b] | ({39{pend_slot[i]}} & entry_word[i]);
+      end
+    end
 
     // shift the queue on a drain
     // Entry 0 is the oldest. Each entry has its own clock gate, which holds
@@ -226,13 +237,12 @@ module qm_link (
 
   // A read of a row that is still queued, or still in the encode stage,
   // takes the newest word from the write path instead of the bank.
-  logic        encode_hit;
-  logic        read_forward;
-  logic [38:0] read_forward_word;
+  logic       read_forward;
+  logic [1:0] read_bank;
 
+  assign read_bank = read_ptr[12:11];
   assign encode_hit = link_wr_valid & (link_wr_ptr == read_ptr);
-  assign read_forward = encode_hit | forward_hit[read_ptr[12:11]];
-  assign read_forward_word = encode_hit ? write_word : forward_word[read_ptr[12:11]];
+  assign read_forward = encode_hit | forward_hit[read_bank];
 
   // register the read
   always_ff @(posedge clk) begin
@@ -245,12 +255,12 @@ module qm_link (
 
   always_ff @(posedge clk) begin
     pend_chained <= link_rd_loop;
-    pend_bank <= read_ptr[12:11];
+    pend_bank <= read_bank;
     pend_row <= read_ptr[10:0];
-    pend_forward <= read_forward;
-    pend_forward_word <= read_forward_word;
+    pend_slot <= forward_slot[read_bank];
     for (int b = 0; b < 4; b++) begin
-      pend_select[b] <= ~read_forward & (read_ptr[12:11] == 2'(b));
+      pend_select[b] <= ~read_forward & (read_bank == 2'(b));
+      pend_forward[b] <= read_forward & (read_bank == 2'(b));
     end
   end
 
