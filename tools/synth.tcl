@@ -36,7 +36,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
-# Constrain and build
+# Keep the reset synchronizers' scan bypass as written. Built anew, it took a redundant term from the
+# reset pin that case analysis on scan_mode cannot cut, and functional timing then saw the reset as data.
+set_dont_touch [get_cells {u_core_reset.u_mode_inv u_core_reset.u_bypass u_ring_reset.u_mode_inv u_ring_reset.u_bypass}]
+
+# Constrain and build. The core clock is tightened to 1,050 ps here alone because the estimate
+# misses the scan flops and the wire that placement adds, and at 1,156 ps sums came out as ripple chains.
+set clk_period 1050
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 synthesize -stages $out_dir/stages
 
