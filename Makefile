@@ -27,7 +27,7 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE all synth floorplan place report equiv early check-floorplan ci-flow sizing clean
+.PHONY: FORCE all synth floorplan place report report-shift equiv early check-floorplan ci-flow sizing clean
 
 all: place
 
@@ -67,6 +67,12 @@ report: $(PLACED_DEF)
 	$(call run_layout,scripts/report_place.tcl,$(BUILD)/place/report.txt)
 	cat $(BUILD)/place/report.txt | grep -v ORD-2011
 	$(call run_picture,$(PLACED_DEF),$(BUILD)/place/layout.png)
+
+# Placement report in shift mode
+report-shift: export REPORT_MODE := shift
+report-shift: $(PLACED_DEF)
+	$(call run_layout,scripts/report_place.tcl,$(BUILD)/place/report_shift.txt)
+	grep -v ORD-2011 $(BUILD)/place/report_shift.txt | sed -n '/^Constraints:/,/^Next-head/p'
 
 # Equivalence of the stitched netlist with the RTL
 equiv: $(PLACED_DEF)

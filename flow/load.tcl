@@ -16,5 +16,8 @@ read_db $input_db
 
 # Bar the same cells as synthesis, so that repairs add none of them
 set_dont_use $dont_use
-read_sdc constraints/$top.sdc
+read_sdc $sdc_file
+
+# Keep the reset bypass cells, so that case analysis on scan_mode still cuts the reset pin's path
+set_dont_touch [get_cells $reset_bypass]
 source $platform/setRC.tcl

@@ -9,6 +9,8 @@ set threads 4
 set flavours {R L SL}
 set memories {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_* SDF* ICG*}
+set sdc_file constraints/$top.sdc
+set reset_bypass {u_core_reset.u_mode_inv u_core_reset.u_bypass u_ring_reset.u_mode_inv u_ring_reset.u_bypass}
 
 # Floorplan
 set site asap7sc7p5t
@@ -37,6 +39,7 @@ set mesh_pitch 21.6
 
 # Placement
 set place_density 0.62
+set setup_margin 0
 
 # Routing
 set signal_layers M2-M7

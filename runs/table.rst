@@ -36,6 +36,22 @@ Runs
      - 0.10
      - not routed
      - 9,212
+   * - place-4
+     - detailed placement
+     - 76.1
+     - 0
+     - -2.7
+     - 0.10
+     - not routed
+     - 9,248
+   * - place-5
+     - detailed placement
+     - 0.4
+     - 0
+     - -4.5
+     - 0.10
+     - not routed
+     - 9,161
 
 Slack is at the slow corner with ideal clocks and wires estimated from the
 placement, at 1,156 ps. Hold is at the slow corner before the clock tree.

@@ -2,8 +2,17 @@
 
 source flow/settings.tcl
 set input_db $build_dir/flow/8_place.odb
+
+# Time another mode, or another core period such as the stepping's 1,111 ps, when asked
+if {[info exists ::env(REPORT_MODE)] && $::env(REPORT_MODE) ne "func"} {
+    set sdc_file constraints/${top}_$::env(REPORT_MODE).sdc
+}
+if {[info exists ::env(REPORT_CLK_PERIOD)]} {
+    set clk_period $::env(REPORT_CLK_PERIOD)
+}
 source flow/load.tcl
 estimate_parasitics -placement
+puts "Constraints: $sdc_file, clk period [get_property [get_clocks clk] period] ps"
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -37,6 +46,79 @@ puts [format "SLVT share: %.1f%% (%d of %d cells, taps aside)" [expr {100.0 * $s
 puts [format "Setup WNS: %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts [format "Setup TNS: %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 puts [format "Hold WNS: %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# Check that case analysis holds the scan controls, and that the core reset reaches only its synchronizer
+foreach port {scan_mode scan_en} {
+    puts "Case analysis: $port = [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]"
+}
+set reset_ends {}
+foreach path_end [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+    lappend reset_ends [get_full_name [[$path_end vertex] pin]]
+}
+puts "Core reset reaches [llength $reset_ends] endpoints: [lrange [lsort $reset_ends] 0 3]"
+
+# Setup by path group
+puts "Setup by path group:"
+puts [format "  %-14s %9s %11s %8s" group WNS TNS failing]
+foreach group {clk ring_clk {path delay} asynchronous} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path_end [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [expr {1e12 * [$path_end slack]}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    if {$worst ne ""} {
+        puts [format "  %-14s %9.1f %11.1f %8d" $group $worst $total $failing]
+    }
+}
+
+# Setup by unit: endpoints below zero, their total and the worst endpoint of each unit
+proc unit_of {name} {
+    if {[regexp {^(u_[a-z_]+)[.\[]} $name -> unit]} {
+        return $unit
+    }
+    return ports
+}
+set units {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [[$path_end vertex] pin]]
+    set unit [unit_of $endpoint]
+    set slack [expr {1e12 * [$path_end slack]}]
+    if {![dict exists $units $unit]} {
+        dict set units $unit [list 0 0.0 $slack $endpoint [get_full_name [$path_end startpoint]]]
+    }
+    lassign [dict get $units $unit] failing total worst worst_end worst_start
+    if {$slack < 0} {
+        incr failing
+        set total [expr {$total + $slack}]
+    }
+    if {$slack < $worst} {
+        set worst $slack
+        set worst_end $endpoint
+        set worst_start [get_full_name [$path_end startpoint]]
+    }
+    dict set units $unit [list $failing $total $worst $worst_end $worst_start]
+}
+puts "Setup by unit:"
+puts [format "  %-14s %8s %11s %9s  %s" unit failing TNS WNS "worst endpoint (startpoint)"]
+foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] failing total worst worst_end worst_start
+    puts [format "  %-14s %8d %11.1f %9.1f  %s (%s)" $unit $failing $total $worst $worst_end $worst_start]
+}
+dict for {unit figures} $units {
+    lassign $figures failing total worst worst_end
+    if {$failing > 0} {
+        puts "Worst path of $unit:"
+        report_checks -to [get_pins $worst_end] -path_delay max -digits 1
+    }
+}
 
 # Report the worst path from a link bank's read data back to the banks' address pins, with its wire
 proc wire_length {path_end} {
