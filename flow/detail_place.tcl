@@ -24,6 +24,10 @@ report_worst_slack -max -digits 1
 detailed_placement
 check_placement
 
+# Stop on a supply pin that no grid wire reaches
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $build_dir/flow/8_place.odb
 file mkdir $build_dir/place
 write_def $build_dir/place/$top.def

@@ -159,6 +159,26 @@ def main():
         clear = not any(r[0] < box[2] and r[2] > box[0] and r[1] < box[3] and r[3] > box[1] for r in design["rows"])
         check.expect(clear, f"no rows within the halo of {name}")
 
+    # Memories inside the die, on the manufacturing grid and apart from each other
+    die = design["die"]
+    grid = 0.001 * units
+    boxes = {}
+    for name, component in sorted(macros.items()):
+        x, y, orient = component["place"]
+        width, height = sizes[component["master"]]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        boxes[name] = (x, y, x + width * units, y + height * units)
+        inside = die[0] <= x and die[1] <= y and boxes[name][2] <= die[2] and boxes[name][3] <= die[3]
+        check.expect(inside, f"{name} lies inside the die")
+        check.expect(x % grid == 0 and y % grid == 0, f"{name} is on the manufacturing grid")
+    names = sorted(boxes)
+    for first, a_name in enumerate(names):
+        for b_name in names[first + 1:]:
+            a_box, b_box = boxes[a_name], boxes[b_name]
+            apart = a_box[2] <= b_box[0] or b_box[2] <= a_box[0] or a_box[3] <= b_box[1] or b_box[3] <= a_box[1]
+            check.expect(apart, f"{a_name} and {b_name} do not overlap")
+
     # Orientations of the plan
     for name, component in sorted(macros.items()):
         index = re.search(r"\[(\d)\\?\]", name.replace("\\[", "["))
