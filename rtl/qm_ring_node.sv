@@ -50,6 +50,8 @@ module qm_ring_node (
   logic [31:0] a_data;
   logic        b_valid;
   logic [31:0] b_data;
+  logic        c_valid;
+  logic [31:0] c_data;
 
   // request capture
   logic        capture_write;
@@ -235,22 +237,34 @@ module qm_ring_node (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       emit_left <= '0;
-      ring_out_valid <= 1'b0;
-      ring_out_data <= '0;
+      c_valid <= 1'b0;
+      c_data <= '0;
     end else if (emit_left != 2'd0) begin
       emit_left <= emit_left - 2'd1;
-      ring_out_valid <= 1'b1;
-      ring_out_data <= emit_next;
+      c_valid <= 1'b1;
+      c_data <= emit_next;
     end else if (answer_start) begin
       emit_left <= (answer_kind == KIND_READ_DATA) ? 2'd2 : 2'd0;
-      ring_out_valid <= 1'b1;
-      ring_out_data <= {answer_kind, 5'd0, owed_tag, 4'd0, owed_addr};
+      c_valid <= 1'b1;
+      c_data <= {answer_kind, 5'd0, owed_tag, 4'd0, owed_addr};
     end else if (busy_start) begin
-      ring_out_valid <= 1'b1;
-      ring_out_data <= {KIND_BUSY, 5'd0, busy_tag, 4'd0, busy_addr};
+      c_valid <= 1'b1;
+      c_data <= {KIND_BUSY, 5'd0, busy_tag, 4'd0, busy_addr};
     end else begin
-      ring_out_valid <= b_valid;
-      ring_out_data <= b_data;
+      c_valid <= b_valid;
+      c_data <= b_data;
+    end
+  end
+
+  // Register the port once more, so that every forwarded word leaves on the
+  // third edge after the one that took it in.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= '0;
+    end else begin
+      ring_out_valid <= c_valid;
+      ring_out_data <= c_data;
     end
   end
 
