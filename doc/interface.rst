@@ -258,7 +258,8 @@ For a first cell sampled at edge *e* for queue *q*, with *n* = ceil(bytes /
 * *F* is the number of free pointers that can be allocated. It lags the
   allocations and releases by up to 4 cycles.
 * *P* is the mirror pool's size and *M* the number of kept first cells not yet
-  released on the mirror lane. *M* lags like *F*.
+  released on the mirror lane. *M* may be taken at any edge from *e* - 4 to
+  *e* + 2, because the report is decided two cycles after the first cell.
 * *S* is the sum of the 64 queues' reserves.
 * The free shared cells are *U* = max(0, *F* - *S* - *P*).
 * alpha is 2 to the power (code - 3), for the queue's alpha code 0 to 6.

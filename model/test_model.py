@@ -96,7 +96,7 @@ def test_counter_words():
 
 def test_header_fields():
     word = qm.ring_header(qm.KIND_READ, 2, 5, 0x0217)
-    assert word == 0x22500217
+    assert word == 0x21500217
     assert qm.parse_header(word) == {"kind": 2, "hops": 2, "tag": 5, "address": 0x0217}
 
 
@@ -107,7 +107,7 @@ def test_forward_takes_own_requests_and_lowers_hops():
     slots = [write_here, 0x12345678, None, read_beyond, other_response, 1, 2, None]
     out, taken = qm.forward(slots)
     assert taken == [[write_here, 0x12345678]]
-    assert out == [None, None, None, read_beyond - (1 << 24), other_response, 1, 2, None]
+    assert out == [None, None, None, read_beyond - (1 << 23), other_response, 1, 2, None]
 
 
 def test_response_goes_into_first_run_long_enough():

@@ -134,11 +134,11 @@ RING_DELAY = 3
 
 
 def ring_header(kind, hops, tag, address):
-    return ((kind & 15) << 28) | ((hops & 15) << 24) | ((tag & 15) << 20) | (address & 0xFFFF)
+    return ((kind & 15) << 28) | ((hops & 31) << 23) | ((tag & 7) << 20) | (address & 0xFFFF)
 
 
 def parse_header(word):
-    return {"kind": word >> 28, "hops": (word >> 24) & 15, "tag": (word >> 20) & 15,
+    return {"kind": word >> 28, "hops": (word >> 23) & 31, "tag": (word >> 20) & 7,
             "address": word & 0xFFFF}
 
 
@@ -174,7 +174,7 @@ def forward(slots):
             taken.append(frame)
         else:
             if is_request(head["kind"]):
-                frame = [word - (1 << 24)] + frame[1:]
+                frame = [word - (1 << 23)] + frame[1:]
             out[index:index + length] = frame
         index += length
     return out, taken
