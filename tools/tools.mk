@@ -18,10 +18,6 @@ define run_layout
 	env FLOW_BUILD=$(abspath $(BUILD)) laypnr -exit $(1) > $(2) 2>&1 || { grep -v ORD-2011 $(2) | tail -20; exit 1; }
 endef
 
-# Layout picture from the placed DEF
-define run_picture
-	env LAYOUT_DEF=$(1) LAYOUT_IMAGE=$(2) klayout -zz -r scripts/layout_image.py
-endef
 
 # Equivalence of the placed netlist with the RTL, with scan held off and scan_out taken off both sides.
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real folder with the
