@@ -27,7 +27,7 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE all synth floorplan place report report-shift equiv early check-floorplan ci-flow sizing clean
+.PHONY: FORCE all synth floorplan place report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci
 
 all: place
 
@@ -66,7 +66,7 @@ place: $(PLACED_DEF)
 report: $(PLACED_DEF)
 	$(call run_layout,scripts/report_place.tcl,$(BUILD)/place/report.txt)
 	cat $(BUILD)/place/report.txt | grep -v ORD-2011
-	$(call run_picture,$(PLACED_DEF),$(BUILD)/place/layout.png)
+	python3 scripts/layout_image.py $(PLACED_DEF) $(BUILD)/place/layout.png
 
 # Placement report in shift mode
 report-shift: export REPORT_MODE := shift
@@ -88,6 +88,17 @@ check-floorplan: $(PLACED_DEF)
 	python3 tests/check_floorplan_test.py $(PLACED_DEF) $(BUILD)/place/damaged.def
 
 ci-flow: synth floorplan place equiv early check-floorplan
+
+# Bench, mutants and the locked limits; the run empties its own folder
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/ci/function
+
+# Reference model
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# The test command of continuous integration
+ci: function ci-flow model-test
 
 # Cell counts at 64 and 48 queues
 sizing: $(call stamps,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc))
