@@ -52,6 +52,14 @@ Runs
      - 0.10
      - not routed
      - 9,161
+   * - place-6
+     - detailed placement
+     - 63.2
+     - 0
+     - -4.9
+     - 0.10
+     - not routed
+     - 9,177
 
 Slack is at the slow corner with ideal clocks and wires estimated from the
 placement, at 1,156 ps. Hold is at the slow corner before the clock tree.
