@@ -1,0 +1,51 @@
+include = "signoff/tomura_qm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tomura_qm.v"
+def = "build/place/tomura_qm.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tomura_qm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tomura_qm_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each asserted at once and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.request_toggle", "u_ring_cdc.ack_toggle", "u_ring_cdc.core_ready", "u_ring_reset.u_second"]
+reason = "request and acknowledge toggles of the ring handshake, the core's ready level and the ring reset, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.hold_write", "u_ring_cdc.hold_addr", "u_ring_cdc.hold_data", "u_ring_cdc.request_tag", "u_ring_cdc.ack_tag", "u_ring_cdc.ack_status", "u_ring_cdc.ack_data"]
+reason = "request and completion words held stable from before their toggle changes until the other side has taken them"
