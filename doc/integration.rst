@@ -127,15 +127,16 @@ Ports                               Share of period    At 865 MHz  At 900 MHz
 Views
 -----
 
-``make views`` builds all views from a clean checkout, for the base
-revision and for the stepping. The outline, pins, macros and grid are frozen
-at the base revision's sign-off, so both revisions share one LEF.
+The views below are delivered from the routed block, for the base revision
+and for the stepping. The outline, pins, macros and grid are frozen at the
+base revision's sign-off, so both revisions share one LEF. The layout flow
+stops at placement so far, so none of these views is built yet.
 
 =======  ==================================================================
 View     Contents
 =======  ==================================================================
-GDS      the routed block merged with the kit's cells. The kit's memories
-         have no layout, so each macro stays an empty cell of the macro's name.
+GDS      the routed block merged with the kit's cells and the memories'
+         layout views
 LEF      outline, pins, and obstructions on M1 to M7
 Liberty  one file for each corner (SS, FF and TT), written from the routed
          block with extracted parasitics and without driving cells
