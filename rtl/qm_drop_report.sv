@@ -152,14 +152,38 @@ module qm_drop_report (
     end
   end
 
+  // compare a >= b as nibbles merged by a tree
+  // The entry's time comes late from the macro, and a ripple compare of it does not fit the cycle.
+  function automatic logic at_least(input logic [31:0] a, input logic [31:0] b);
+    logic [7:0] greater;
+    logic [7:0] equal;
+    logic [3:0] greater_pair;
+    logic [3:0] equal_pair;
+    logic [1:0] greater_quad;
+    logic [1:0] equal_quad;
+    for (int n = 0; n < 8; n++) begin
+      greater[n] = a[n*4 +: 4] > b[n*4 +: 4];
+      equal[n] = a[n*4 +: 4] == b[n*4 +: 4];
+    end
+    for (int n = 0; n < 4; n++) begin
+      greater_pair[n] = greater[2*n+1] | (equal[2*n+1] & greater[2*n]);
+      equal_pair[n] = equal[2*n+1] & equal[2*n];
+    end
+    for (int n = 0; n < 2; n++) begin
+      greater_quad[n] = greater_pair[2*n+1] | (equal_pair[2*n+1] & greater_pair[2*n]);
+      equal_quad[n] = equal_pair[2*n+1] & equal_pair[2*n];
+    end
+    at_least = greater_quad[1] | (equal_quad[1] & (greater_quad[0] | equal_quad[0]));
+  endfunction
+
   // decode the entry read for the first cell now in its allocation cycle
   assign entry_valid = cache_read_data[63];
   assign entry_tag = cache_read_data[62:TAG_LSB];
   assign entry_time = cache_read_data[31:0];
 
   // The window holds the W cycles from window_first to now, which may wrap past zero.
-  assign after_first = entry_time >= window_first;
-  assign before_now = entry_time <= now;
+  assign after_first = at_least(entry_time, window_first);
+  assign before_now = at_least(now, entry_time);
   assign in_window = !window_empty && (window_wraps ? (after_first || before_now) : (after_first && before_now));
   assign suppressed = entry_valid && entry_tag == lookup_tag && in_window;
   assign report = check_valid && !suppressed;

@@ -316,7 +316,9 @@ module qm_enqueue (
   // allocate a pointer for an admitted cell or a possibly kept first cell
   // The cache result comes too late for the allocator, so a dropped first cell that may be
   // kept takes a pointer at once. If the cache suppresses it, the pointer is held as the
-  // spare and given to the next cell that needs one.
+  // spare and given to the next cell that needs one. The spare register loads on every
+  // such cell and only its valid flag waits for the report, which keeps the report off
+  // the register's enable.
   logic        spare_valid;
   logic [12:0] spare_ptr;
   logic        pointer_ready;
@@ -341,7 +343,7 @@ module qm_enqueue (
   end
 
   always_ff @(posedge clk) begin
-    if (speculate && !report) begin
+    if (speculate) begin
       spare_ptr <= e2_ptr;
     end
   end

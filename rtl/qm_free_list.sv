@@ -92,13 +92,37 @@ module qm_free_list (
     end
   end
 
-  always_comb begin
-    init_data = '0;
-    init_data[113:110] = (init_word == SHORT_WORD) ? 4'd8 : 4'd10;
+  function automatic logic [113:0] init_words(input logic [7:0] word, input logic [10:0] base);
+    init_words = '0;
+    init_words[113:110] = (word == SHORT_WORD) ? 4'd8 : 4'd10;
     for (int i = 0; i < SLOTS; i++) begin
-      if (init_word != SHORT_WORD || i < 8) begin
-        init_data[i*11 +: 11] = init_base + 11'(i);
+      if (word != SHORT_WORD || i < 8) begin
+        init_words[i*11 +: 11] = base + 11'(i);
       end
+    end
+  endfunction
+
+  assign init_data = init_words(init_word, init_base);
+
+  // encode each initialization word a cycle ahead
+  // The following word is held in a register and encoded from there, which keeps the
+  // word's adders and the encoder in separate cycles.
+  logic [113:0] init_data_next;
+  logic [113:0] init_data_ahead;
+  logic [7:0]   init_check_next;
+  logic [7:0]   init_check;
+
+  assign init_data_ahead = rst_n ? init_data_next : init_words(8'd0, 11'd0);
+
+  qm_secded_enc114 u_init_encode (
+    .data  (init_data_ahead),
+    .check (init_check_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_active) begin
+      init_data_next <= rst_n ? init_words(init_word + 8'd2, init_base + 11'd20) : init_words(8'd1, 11'd10);
+      init_check <= init_check_next;
     end
   end
 
@@ -231,6 +255,7 @@ module qm_free_list (
     logic [7:0]         ram_addr;
     logic [113:0]       write_data;
     logic [7:0]         write_check;
+    logic [7:0]         flush_check;
     logic [127:0]       ram_write_data;
     // Bits 127 to 122 of a word are written as zero and never read.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -321,18 +346,20 @@ module qm_free_list (
     assign ram_addr = ram_write ? write_addr : read_addr;
     assign bank_write[b] = ram_write;
 
+    qm_secded_enc114 u_encode (
+      .data  ({4'd10, flush_row}),
+      .check (flush_check)
+    );
+
     always_comb begin
       if (init_active) begin
         write_data = init_data;
+        write_check = init_check;
       end else begin
         write_data = {4'd10, flush_row};
+        write_check = flush_check;
       end
     end
-
-    qm_secded_enc114 u_encode (
-      .data  (write_data),
-      .check (write_check)
-    );
 
     assign ram_write_data = {6'd0, write_check, write_data} ^ (bank_inject[b] ? inject_mask : '0);
 

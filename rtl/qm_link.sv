@@ -85,17 +85,17 @@ module qm_link (
   logic             pend_chained;
   logic [1:0]       pend_bank;
   logic [10:0]      pend_row;
+  logic [3:0]       pend_here;
   logic [3:0]       pend_select;
   logic [3:0]       pend_forward;
-  logic [DEPTH-1:0] pend_slot;
   logic [3:0][38:0] bank_rdata;
   logic [3:0][38:0] slot_word;
   logic [38:0]      read_word;
 
   // This select and the address select below form the next-head loop. It
   // takes the raw next pointer, and the check runs beside it. A forwarded
-  // word comes from a queue slot picked in the read cycle, and is ready
-  // before the bank's read data.
+  // word comes from a queue slot picked in this cycle from the registered
+  // row, which keeps the compares off the read address.
   always_comb begin
     read_word = '0;
     for (int b = 0; b < 4; b++) begin
@@ -112,9 +112,7 @@ module qm_link (
   assign read_ptr = link_rd_loop ? read_word[12:0] : link_rd_ptr;
 
   // banks and write queues
-  logic                       encode_hit;
   logic [3:0]                 forward_hit;
-  logic [3:0][DEPTH-1:0]      forward_slot;
   logic [3:0]       queue_full;
   logic [3:0]       queue_busy_next;
 
@@ -148,20 +146,15 @@ module qm_link (
     );
 
     // find the newest queued word of the read row
-    // A word still in the encode stage is pushed at the coming edge into the
-    // first free slot, so the read takes it from there in the next cycle.
-    // The read bank does not drain in the read cycle, so no slot moves.
+    // The queue is searched in the data cycle. The read bank does not drain in
+    // the read cycle, so no slot has moved since, and a word that was in the
+    // encode stage then has been pushed as the newest entry.
     logic [DEPTH-1:0] match;
+    logic [DEPTH-1:0] pend_slot;
 
     always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
-        match[i] = (4'(i) < count) & (entry_row[i] == read_ptr[10:0]);
-      end
-      for (int i = 0; i < DEPTH; i++) begin
-        forward_slot[b][i] = encode_hit ? (4'(i) == count) : match[i];
-        for (int j = i + 1; j < DEPTH; j++) begin
-          forward_slot[b][i] = forward_slot[b][i] & (encode_hit | ~match[j]);
-        end
+        match[i] = (4'(i) < count) & (entry_row[i] == pend_row);
       end
     end
 
@@ -169,6 +162,12 @@ module qm_link (
 
     // pick the forwarded slot
     always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        pend_slot[i] = match[i];
+        for (int j = i + 1; j < DEPTH; j++) begin
+          pend_slot[i] = pend_slot[i] & ~match[j];
+        end
+      end
       slot_word[b] = '0;
       for (int i = 0; i < DEPTH; i++) begin
         slot_word[b] = slot_word[b] | ({39{pend_slot[i]}} & entry_word[i]);
@@ -237,12 +236,14 @@ module qm_link (
 
   // A read of a row that is still queued, or still in the encode stage,
   // takes the newest word from the write path instead of the bank.
-  logic       read_forward;
   logic [1:0] read_bank;
 
   assign read_bank = read_ptr[12:11];
-  assign encode_hit = link_wr_valid & (link_wr_ptr == read_ptr);
-  assign read_forward = encode_hit | forward_hit[read_bank];
+
+  for (genvar b = 0; b < 4; b++) begin : g_read_source
+    assign pend_forward[b] = pend_here[b] & forward_hit[b];
+    assign pend_select[b] = pend_here[b] & ~forward_hit[b];
+  end
 
   // register the read
   always_ff @(posedge clk) begin
@@ -257,10 +258,8 @@ module qm_link (
     pend_chained <= link_rd_loop;
     pend_bank <= read_bank;
     pend_row <= read_ptr[10:0];
-    pend_slot <= forward_slot[read_bank];
     for (int b = 0; b < 4; b++) begin
-      pend_select[b] <= ~read_forward & (read_bank == 2'(b));
-      pend_forward[b] <= read_forward & (read_bank == 2'(b));
+      pend_here[b] <= read_bank == 2'(b);
     end
   end
 

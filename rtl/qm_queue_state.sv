@@ -347,22 +347,32 @@ module qm_queue_state #(
   end
 
   // follow the reserve sum
+  // The old reserve is registered in the write cycle and the difference a cycle later,
+  // so the sum follows a write three edges later.
+  logic               reserve_write;
   logic               reserve_change;
+  logic [13:0]        reserve_new;
+  logic [13:0]        reserve_old;
   logic signed [14:0] reserve_delta;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reserve_write <= 1'b0;
       reserve_change <= 1'b0;
-      reserve_delta <= 15'sd0;
       reserve_sum <= RESERVE_SUM_RESET;
     end else begin
-      reserve_change <= cfg_queue_we & (32'(cfg_queue_index) < QUEUES);
-      reserve_delta <= $signed({1'b0, cfg_queue_wdata[13:0]})
-                     - $signed({1'b0, cfg_write_old});
+      reserve_write <= cfg_queue_we & (32'(cfg_queue_index) < QUEUES);
+      reserve_change <= reserve_write;
       if (reserve_change) begin
         reserve_sum <= reserve_sum + 20'($signed(reserve_delta));
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    reserve_new <= cfg_queue_wdata[13:0];
+    reserve_old <= cfg_write_old;
+    reserve_delta <= $signed({1'b0, reserve_new}) - $signed({1'b0, reserve_old});
   end
 
 endmodule
