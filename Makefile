@@ -111,3 +111,28 @@ clean:
 # Kit cell models for local simulation
 sim-models: $(CELL_MODELS)
 .PHONY: sim-models
+
+# Scan shift through every chain of the placed netlist, then through a copy with one chain broken
+SCAN := $(BUILD)/scan
+PLACED_NETLIST := $(BUILD)/place/$(TOP).v
+SCAN_SOURCES := $(NETLIST_MODELS) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) tests/scan/tap_cell.sv tests/scan/scan_tb.sv
+scan-check: $(PLACED_DEF) $(NETLIST_MODELS)
+	python3 tests/scan/chains.py $(PLACED_NETLIST) $(SCAN)/placed $(addprefix --file ,$(SCAN_SOURCES))
+	$(call run_simulation,$(SCAN)/placed/files.f,$(SCAN)/placed/sim.log,scan-check)
+	python3 tests/scan/broken_chain_test.py $(PLACED_NETLIST) $(SCAN)/placed $(SCAN)/broken
+	$(call run_simulation,$(SCAN)/broken/files.f,$(SCAN)/broken/sim.log,scan-check)
+	@echo "scan-check: PASS, every chain shifts its pattern and the broken copy is caught"
+
+# Unknown control outputs after reset in the RTL, then two bad inputs that the check must reject
+XCHECK := $(BUILD)/xcheck
+XCHECK_SOURCES := $(CELL_MODELS) $(RTL) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) tests/xcheck/xcheck_tb.sv
+xcheck_files = mkdir -p $(XCHECK)/$(1) && printf '%s\n' $(abspath $(XCHECK_SOURCES)) $(2) > $(XCHECK)/$(1)/files.f
+xcheck: $(CELL_MODELS)
+	@$(call xcheck_files,reset)
+	@$(call xcheck_files,no_core_reset,+bad_input=no_core_reset)
+	@$(call xcheck_files,unknown_deq_valid,+bad_input=unknown_deq_valid)
+	$(call run_simulation,$(XCHECK)/reset/files.f,$(XCHECK)/reset/sim.log,xcheck)
+	$(call run_simulation,$(XCHECK)/no_core_reset/files.f,$(XCHECK)/no_core_reset/sim.log,xcheck)
+	$(call run_simulation,$(XCHECK)/unknown_deq_valid/files.f,$(XCHECK)/unknown_deq_valid/sim.log,xcheck)
+	@echo "xcheck: PASS, no unknown control output after reset, and both bad inputs are caught"
+.PHONY: scan-check xcheck
