@@ -44,3 +44,17 @@ CELL_MODELS := $(BUILD)/sim/cells.v
 $(CELL_MODELS):
 	mkdir -p $(@D)
 	gatesyn models $(foreach lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*),--lib $(lib)) -o $@ > $(@D)/models.log 2>&1
+
+# Models of every cell flavour that the placed netlist holds
+NETLIST_MODELS := $(BUILD)/sim/netlist_cells.v
+$(NETLIST_MODELS):
+	mkdir -p $(@D)
+	gatesyn models $(foreach lib,$(wildcard $(foreach flavour,R L SL,$(LIB_DIR)/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*)),--lib $(lib)) \
+	    -o $@ > $(@D)/netlist_models.log 2>&1 || { tail -20 $(@D)/netlist_models.log; rm -f $@; exit 1; }
+
+# Simulation in four states: $(1) is the file list with the top module tb, $(2) the log and $(3) the
+# check's name. The log is shown as the run goes. An $error in the testbench also stops the run with an error.
+define run_simulation
+	poppy sim -f $(1) --top tb -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) 2>&1 \
+	    | tee $(2) || { echo "$(3): FAIL, the simulation stopped with an error (log in $(2))"; exit 1; }
+endef
