@@ -60,6 +60,14 @@ Runs
      - 0.10
      - not routed
      - 9,177
+   * - place-7
+     - detailed placement
+     - 61.5
+     - 0
+     - -4.8
+     - 0.10
+     - not routed
+     - 9,313
 
 Slack is at the slow corner with ideal clocks and wires estimated from the
 placement, at 1,156 ps. Hold is at the slow corner before the clock tree.
