@@ -35,7 +35,7 @@ that commit, with no change to the flow.
      - 0
      - 0
    * - Hold WNS, before the clock tree (ps)
-     - -4.8
+     - -4.9
      - -4.8
    * - Registers
      - 12,164
