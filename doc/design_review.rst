@@ -130,7 +130,7 @@ table gives what changed and what covers it.
      - 64 queues stay unless their count lies above 50,000 and farther from it
        than the 48-queue count. The choice is settled before the south pin
        order is written.
-     - the two trial syntheses, in the run record on sizing
+     - the two trial syntheses, in the run record Sizing at 64 and 48 queues
    * - R12
      - The locked size ceiling of 100,000 cells lets a 95,000-cell netlist
        pass, while the outline is drawn for about 50,000.
@@ -159,7 +159,8 @@ table gives what changed and what covers it.
      - The four free-list banks stand upright in one row along the north of
        region 1, pin edges facing in pairs, with the enqueue and release logic
        below them.
-     - the first placement, in its run record
+     - placement runs place-6 and place-7 (floorplan check and layout
+       picture)
    * - R15
      - SEC-DED correction takes about 370 ps at RVT and SS. With region 3
        facing the link banks' backs, the next-head loop carried about 240 um
@@ -169,8 +170,8 @@ table gives what changed and what covers it.
        detected error costs a one-cycle replay. The banks are turned so that
        their address pins lie at the south end, and the next pointer sits on
        the read-data pins nearest them.
-     - the first placement, in its run record, and testbench run ``ecc`` for
-       the replay
+     - placement runs place-6 and place-7, whose records give the loop's
+       slack and wire length, and testbench run ``ecc`` for the replay
    * - R16
      - ``scan_en`` was held at 0 in ``func`` and 1 in ``shift``, so its net to
        about 10,000 scan-enable pins and every clock gate's ``SE`` pin was
