@@ -278,9 +278,11 @@ module tomura_qm_tb;
   int    none_responses = 0;
   int    enq_low_run = 0;
   int    enq_low_longest = 0;
+  int    count_read_sent = -1000;
+  int    hold_gap_min = 1 << 30;
 
   // --------------------------------------------------------------------
-  // Model helpers
+  // Scoreboard state
   // --------------------------------------------------------------------
 
   function automatic int reserve_sum_cur();
@@ -836,6 +838,14 @@ module tomura_qm_tb;
 
     // metrics
     if (!core_down) begin
+      // A counter read holds enq_ready only after waiting 32 cycles in the core, and it
+      // reaches the core some cycles after its header entered the ring.
+      if (!enq_ready && t >= ready_rise + 3) begin
+        if (t - count_read_sent < 32)
+          fail($sformatf("enq_ready low at edge %0d, %0d cycles after the last counter read entered the ring",
+                         t, t - count_read_sent));
+        if (t - count_read_sent < hold_gap_min) hold_gap_min = t - count_read_sent;
+      end
       if (!enq_ready) begin
         enq_low_cycles++;
         enq_low_run++;
@@ -1009,6 +1019,8 @@ module tomura_qm_tb;
       entry.stamp_tag = -1;
     end
     if (entry.stamp_tag >= 0) tag_sent_cyc[entry.stamp_tag] = cyc;
+    if (entry.stamp_tag >= 0 && entry.data[31:28] == KIND_READ && entry.data[15:0] >= 'h100 && entry.data[15:0] < 'h180)
+      count_read_sent = cyc;
     ring_in_valid <= entry.valid;
     ring_in_data <= entry.data;
     ring_sent[n % 16] = entry;
@@ -1416,7 +1428,7 @@ module tomura_qm_tb;
   // exhaustion and pool
   task automatic run_exhaustion();
     logic [63:0] value;
-    max_cycles = 40000;
+    max_cycles = 60000;
     for (int q = 0; q < 8; q++) set_queue(q, 2000, 16383, 3);
     ring_write('h200, 64);
     mirror_hold = 1;
@@ -1467,6 +1479,62 @@ module tomura_qm_tb;
     $display("[%0d] exhaustion: refilled to %0d pointers out", cyc, outstanding_count);
     if (exhaustion_drops < 40) fail("refill did not reach exhaustion");
     check_status_registers("refilled");
+
+    // refill the empty banks one release at a time while cells are allocated
+    // The free lists stay near empty, so released pointers go out again from the push
+    // side of their bank, often in the cycle in which another release arrives there.
+    for (int round = 0; round < 4; round++) begin
+      release_t by_bank [4][$];
+      int due;
+      int left;
+      bit busy;
+      egress_hold = 1;
+      deq_policy = 1;
+      while (egress_fifo.size() < 500) @(posedge clk);
+      deq_policy = 0;
+      while (deq_have || req_log.size() > 0 || expected_cells.size() > 0) @(posedge clk);
+      foreach (egress_fifo[i]) by_bank[egress_fifo[i].ptr[12:11]].push_back(egress_fifo[i]);
+      egress_fifo.delete();
+      due = cyc + 4;
+      left = by_bank[0].size() + by_bank[1].size() + by_bank[2].size() + by_bank[3].size();
+      while (left > 0) begin
+        int b;
+        b = rand_range(0, 3);
+        for (int k = rand_range(3, 30); k > 0 && by_bank[b].size() > 0; k--) begin
+          release_t entry;
+          int gap;
+          gap = rand_range(0, 99);
+          if (round == 0) due += (gap < 60) ? 0 : (gap < 85) ? rand_range(1, 3) : rand_range(4, 12);
+          else due += (gap < 75) ? 0 : rand_range(1, 2);
+          entry = by_bank[b].pop_front();
+          entry.due = due;
+          egress_fifo.push_back(entry);
+          left--;
+        end
+      end
+      $display("[%0d] exhaustion: releasing %0d pointers in runs by bank, round %0d", cyc, egress_fifo.size(), round);
+      gen_on = 1;
+      gen_single_pct = 100;
+      egress_hold = 0;
+      busy = 1;
+      fork
+        while (busy && round == 0) begin
+          int pick;
+          pick = rand_range(0, 2);
+          gen_rate = (pick == 0) ? 0 : (pick == 1) ? 50 : 100;
+          cycles(rand_range(2, 10));
+        end
+        begin
+          while (egress_fifo.size() > 0 || egress_have) @(posedge clk);
+          cycles(40);
+          busy = 0;
+        end
+      join
+      gen_on = 0;
+      gen_rate = 100;
+      wait_quiet();
+      check_status_registers($sformatf("refill by single releases, round %0d", round));
+    end
     mirror_hold = 0;
     drain_all();
     check_status_registers("end");
@@ -1630,6 +1698,7 @@ module tomura_qm_tb;
     end
     $display("[%0d] ring_poll: %0d reads, enq_ready low %0d cycles, %0.2f a read, longest run %0d",
              cyc, reads, enq_low_cycles - low_start, real'(enq_low_cycles - low_start) / reads, enq_low_longest);
+    $display("[%0d] ring_poll: enq_ready fell %0d cycles or more after a counter read entered the ring", cyc, hold_gap_min);
     if (enq_low_cycles - low_start > reads) fail("more enq_ready low cycles than counter reads");
     if (enq_low_longest > 1) fail("enq_ready low for more than one cycle in a row");
     gen_on = 0;
@@ -1646,7 +1715,7 @@ module tomura_qm_tb;
     int tag_b;
     int tag_c;
     logic [63:0] value;
-    max_cycles = 10000;
+    max_cycles = 30000;
     ring_expect('h200, 16, "mirror pool reset value");
     ring_expect('h201, 4096, "report window reset value");
     ring_expect('h218, 1, "status");
@@ -1665,6 +1734,15 @@ module tomura_qm_tb;
     ring_write('h100, 5, KIND_ADDRESS_ERROR);
     ring_write('h300, 5, KIND_ADDRESS_ERROR);
     $display("[%0d] ring: reset values and address errors", cyc);
+
+    // write and read back the settings of every queue
+    for (int q = 0; q < 64; q++)
+      ring_expect(q, settings_word(16, 256, 3), $sformatf("queue %0d settings reset value", q));
+    for (int q = 0; q < 64; q++) set_queue(q, (q * 263 + 1) % 16384, 16383 - (q * 251) % 16384, q % 7);
+    for (int q = 0; q < 64; q++) ring_expect(q, set_cur[q], $sformatf("queue %0d settings", q));
+    for (int q = 0; q < 64; q++) set_queue(q, 16, 256, 3);
+    for (int q = 0; q < 64; q++) ring_expect(q, set_cur[q], $sformatf("queue %0d settings restored", q));
+    $display("[%0d] ring: settings of all 64 queues written and read back", cyc);
 
     // traffic and other slices' frames
     gen_on = 1;
@@ -1721,8 +1799,10 @@ module tomura_qm_tb;
     ring_response_t r;
     bit got;
     int tag;
+    int base;
+    int start;
     logic [63:0] value;
-    max_cycles = 10000;
+    max_cycles = 16000;
     set_queue(0, 40, 100, 2);
     gen_on = 1;
     gen_rate = 90;
@@ -1785,6 +1865,79 @@ module tomura_qm_tb;
     deq_policy = 0;
     drain_all();
     check_status_registers("core_reset");
+
+    // report drops on the last cache entries before a reset
+    // Queue 63's reserve brings U to 0, so queue 2 drops above 16 cells.
+    set_queue(63, 16383, 256, 3);
+    push_packet(2, 20 * 256, 0, new_flow());
+    wait_quiet();
+    base = reports;
+    for (int k = 0; k < 8; k++) drop_at(2, {24'('h5a0 + k), 8'(255 - k)}, 3);
+    wait_quiet();
+    if (reports - base != 8) fail($sformatf("%0d reports before the reset, expected 8", reports - base));
+
+    // drop the same flows in the first cycles after initialization
+    // The reserve write goes out as soon as enq_ready rises, and the drops after its
+    // write done must be reported because the reset cleared the flow cache.
+    @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 0;
+    cycles(3);
+    push_packet(2, 20 * 256, 0, new_flow());
+    for (int k = 0; k < 24; k++) begin
+      push_packet(2, 64, 0, (k < 8) ? {24'('h5a0 + k), 8'(255 - k)} : new_flow());
+      push_packet(3 + k % 8, 64, 0, new_flow());
+    end
+    #(period_ns * 0.1);
+    rst_n = 1;
+    wait (enq_ready === 1'b1);
+    start = cyc;
+    base = reports;
+    set_queue(63, 16383, 256, 3);
+    $display("[%0d] core_reset: reserve write done %0d cycles after enq_ready rose", cyc, cyc - start);
+    while (cyc < start + 60) @(posedge clk);
+    $display("[%0d] core_reset: %0d reports in the first 60 cycles after initialization", cyc, reports - base);
+    wait_quiet();
+    set_queue(63, 16, 256, 3);
+    drain_all();
+    check_status_registers("cache after reset");
+
+    // reset in scan mode, where the synchronized resets follow their pins
+    scan_mode = 1;
+    cycles(4);
+    @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 0;
+    cycles(5);
+    #(period_ns * 0.1);
+    rst_n = 1;
+    start = cyc;
+    while (core_down && cyc < start + 2000) @(posedge clk);
+    if (core_down) fail("initialization did not end after a reset in scan mode");
+    else $display("[%0d] core_reset: initialized in scan mode after %0d cycles", cyc, cyc - start);
+    cycles(4);
+    scan_mode = 0;
+    cycles(4);
+
+    // reset again in functional mode and run traffic
+    @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 0;
+    cycles(5);
+    #(period_ns * 0.1);
+    rst_n = 1;
+    start = cyc;
+    while (core_down && cyc < start + 2000) @(posedge clk);
+    if (core_down) fail("initialization did not end after leaving scan mode");
+    cycles(4);
+    ring_expect('h0218, 1, "status after leaving scan mode");
+    gen_on = 1;
+    deq_policy = 1;
+    cycles(400);
+    gen_on = 0;
+    deq_policy = 0;
+    drain_all();
+    check_status_registers("after scan mode");
   endtask
 
   // ring reset alone
@@ -1837,7 +1990,9 @@ module tomura_qm_tb;
   task automatic run_ecc();
     logic [63:0] value;
     int a;
-    max_cycles = 30000;
+    int singles;
+    int doubles;
+    max_cycles = 80000;
     late_allowed = 2;
 
     // single-bit link error
@@ -1875,6 +2030,56 @@ module tomura_qm_tb;
     deq_fifo.push_back(15);
     wait_quiet();
     check_free_count("after link errors");
+
+    // link errors on every queue
+    // Every other queue holds a cell meanwhile, so a repair or flush of the wrong queue shows.
+    singles = 1;
+    doubles = 1;
+    for (int q = 0; q < 64; q++) push_packet(q, 64 + q, 0, new_flow());
+    wait_quiet();
+    for (int q = 0; q < 64; q++) begin
+      int bit_a;
+      int bit_b;
+      int head;
+
+      // inject a single-bit error into the link word of the held cell
+      bit_a = (q * 7) % 25;
+      ring_write('h202, 32'h40 | 32'(bit_a));
+      push_packet(q, 100 + q, 0, new_flow());
+      cycles(12);
+      deq_fifo.push_back(q);
+      cycles(10);
+      deq_fifo.push_back(q);
+      wait_quiet();
+      singles++;
+      ring_expect('h210, singles, $sformatf("link words corrected after queue %0d", q));
+
+      // inject a double-bit error, which loses the rest of the queue
+      push_packet(q, 200, 0, new_flow());
+      wait_quiet();
+      head = qcells[q][0].ptr;
+      bit_a = (q * 5) % 39;
+      bit_b = (bit_a + 1 + q % 37) % 39;
+      ring_write('h202, 32'h4040 | (32'(bit_b) << 8) | 32'(bit_a));
+      push_packet(q, 300, 0, new_flow());
+      cycles(12);
+      double_link_ptr = head;
+      deq_fifo.push_back(q);
+      cycles(12);
+      deq_fifo.push_back(q);
+      wait_quiet();
+      doubles++;
+      ring_expect('h211, doubles, $sformatf("link words with a double-bit error after queue %0d", q));
+      ring_expect('h214, {32'd0, 1'b1, 1'b0, 17'd0, 13'(head)}, $sformatf("last double-bit error on queue %0d", q));
+      ring_expect('h210, singles, $sformatf("link words corrected after the double error on queue %0d", q));
+
+      // hold a cell again for the following queues
+      push_packet(q, 64, 0, new_flow());
+    end
+    wait_quiet();
+    $display("[%0d] ecc: single- and double-bit link errors on all 64 queues", cyc);
+    check_free_count("after link errors on every queue");
+    drain_all();
 
     // free-list errors under traffic
     ring_write('h203, 32'h0000_0085);
