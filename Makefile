@@ -89,16 +89,16 @@ check-floorplan: $(PLACED_DEF)
 
 ci-flow: synth floorplan place equiv early check-floorplan
 
-# Bench, mutants and the locked limits; the run empties its own folder
+# Bench, coverage, mutants and the locked limits; the run empties its own folder
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 # Reference model
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # The test command of continuous integration
-ci: function ci-flow model-test
+ci: function ci-flow scan-check xcheck model-test
 
 # Cell counts at 64 and 48 queues
 sizing: $(call stamps,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc))
