@@ -9,24 +9,41 @@ reports them.
 .. list-table::
    :header-rows: 1
 
-   * - ``CLASSES``
+   * - RTL
+     - ``CLASSES``
      - Queues
      - Cells
      - Registers
      - Area (um2, memories included)
-   * - 8
+   * - first full RTL
+     - 8
      - 64
      - 50,261
      - 12,002
      - 27,767
-   * - 6
+   * - first full RTL
+     - 6
      - 48
      - 45,220
      - 10,658
      - 26,949
+   * - commit 1db6999
+     - 8
+     - 64
+     - 52,157
+     - 12,303
+     - 27,848
+   * - commit 1db6999
+     - 6
+     - 48
+     - 47,222
+     - 10,959
+     - 27,045
 
-The 64-queue count lies 261 cells above 50,000 and the 48-queue count 4,780
-below it, so the 64-queue count is the nearer one. ``CLASSES`` stays 8.
+On the first full RTL the 64-queue count lay 261 cells above 50,000 and the
+48-queue count 4,780 below it. On commit 1db6999, after the timing fixes, the
+64-queue count lies 2,157 above and the 48-queue count 2,778 below, so the
+64-queue count is still the nearer one. ``CLASSES`` stays 8.
 
 The outcome was settled before the pin-order file ``flow/south_pins.csv`` was
 written in its final form. The port widths do not depend on ``CLASSES``, so
@@ -34,4 +51,5 @@ the file is the same for either setting.
 
 Earlier counts of the same day, on RTL that was still being written and with
 the kit's full adder allowed, were 59,587 and 52,675 cells. Those would have
-chosen 48 queues, so the rule must be run again if the RTL grows.
+chosen 48 queues, which is why the rule was run again on the RTL that the
+placement runs use.
