@@ -27,7 +27,7 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE all synth floorplan place report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci
+.PHONY: FORCE all synth floorplan place cts global-route route finish clock-report signoff report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci
 
 all: place
 
@@ -61,6 +61,42 @@ PLACED_DEF := $(BUILD)/place/$(TOP).def
 $(PLACED_DEF): $(call stamps,flow/detail_place.tcl $(PLACE_LOAD) $(FLOW)/7_stitch.odb)
 	$(call run_layout,flow/detail_place.tcl,$(LOGS)/8_place.log)
 place: $(PLACED_DEF)
+$(FLOW)/8_place.odb: $(PLACED_DEF) ;
+
+# Clock trees, setup and hold repair
+$(FLOW)/9_cts.odb: $(call stamps,flow/cts.tcl $(PLACE_LOAD) $(FLOW)/8_place.odb)
+	$(call run_layout,flow/cts.tcl,$(LOGS)/9_cts.log)
+cts: $(FLOW)/9_cts.odb
+
+# Global routing, with the congestion report and the picture to read before detailed routing
+$(FLOW)/10_grt.odb: $(call stamps,flow/global_route.tcl $(PLACE_LOAD) $(FLOW)/9_cts.odb)
+	$(call run_layout,flow/global_route.tcl,$(LOGS)/10_grt.log)
+	python3 scripts/layout_image.py $(BUILD)/grt/$(TOP).def $(BUILD)/grt/layout.png
+global-route: $(FLOW)/10_grt.odb
+
+# Detailed routing, fill and timing on extracted wires
+$(FLOW)/11_route.odb: $(call stamps,flow/route.tcl $(PLACE_LOAD) $(FLOW)/10_grt.odb)
+	$(call run_layout,flow/route.tcl,$(LOGS)/11_route.log)
+route: $(FLOW)/11_route.odb
+
+# Final database, netlist and GDS
+FINAL := $(BUILD)/final
+$(FINAL)/$(TOP).gds: $(call stamps,flow/finish.tcl scripts/merge_gds.py $(PLACE_LOAD) $(FLOW)/11_route.odb)
+	$(call run_layout,flow/finish.tcl,$(LOGS)/12_finish.log)
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(FINAL)/$(TOP).def -rd gds_file=$@ > $(LOGS)/12_gds.log 2>&1 || { tail -20 $(LOGS)/12_gds.log; exit 1; }
+	tail -1 $(LOGS)/12_gds.log
+finish: $(FINAL)/$(TOP).gds
+
+# Clock skew and insertion delay at the port registers
+clock-report: $(FLOW)/9_cts.odb
+	$(call run_layout,scripts/clock_report.tcl,$(BUILD)/cts/clock_report.txt)
+	sed -n '/^Clock report/,$$p' $(BUILD)/cts/clock_report.txt
+
+# Whole sign-off of the routed block, after the project's own checks. The run
+# writes to its own folder, which it empties first.
+signoff: $(FINAL)/$(TOP).gds
+	$(MAKE) report clock-report scan-check xcheck
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 
 # Placement report and picture
 report: $(PLACED_DEF)

@@ -2,15 +2,28 @@
 
 set_thread_count $threads
 
-# Read the slow corner and the previous stage
-foreach flavour $flavours {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
-    }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_*.lib]
+# Read the slow corner, or the corners that a stage names, and the previous stage.
+# The memories have one view, which serves every corner.
+if {![info exists corners]} {
+    set corners SS
 }
-foreach memory $memories {
-    read_liberty $lib_dir/$memory.lib
+set corner_option {}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner $corner]
+    }
+    foreach flavour $flavours {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$corner_option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib.gz]] 0]
+        }
+        read_liberty {*}$corner_option [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_*.lib]
+    }
+    foreach memory $memories {
+        read_liberty {*}$corner_option $lib_dir/$memory.lib
+    }
 }
 read_db $input_db
 

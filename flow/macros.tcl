@@ -6,6 +6,21 @@ proc place_memory {inst x y orientation} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orientation
     $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+
+    # Move the memory down onto the M4 tracks. Turned upside down, a bank's pins fall between
+    # them and the router finds no access to any pin.
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set tracks [$grid getGridY]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set offset [expr {($centre - [lindex $tracks 0]) % $pitch}]
+        lassign [$inst getLocation] left bottom
+        $inst setLocation $left [expr {$bottom - $offset}]
+        break
+    }
     $inst setPlacementStatus FIRM
     set halo $::macro_halo
     set width [expr {round($halo * $micron)}]

@@ -41,10 +41,22 @@ set mesh_pitch 21.6
 set place_density 0.62
 set setup_margin 0
 
+# Clock trees and hold
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+set memory_clock_pins {clk wclk rclk}
+set hold_margin 12
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set layer_adjustment 0.25
+set route_entry_slack -25
+set rc_rules $platform/rcx_patterns.rules
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Scan
 set clk_chains 8
