@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tomura_qm.v"
-def = "build/place/tomura_qm.def"
+def = "build/final/tomura_qm.def"
+gds = "build/final/tomura_qm.gds"
 
 [[mode]]
 name = "func"
@@ -36,8 +37,15 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode each synchronized reset follows its pin through the bypass cell, so the tester drives the resets directly"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
 reason = "asynchronous reset pins, each asserted at once and released through its own two-flop synchronizer"
 
 [[crossing]]
