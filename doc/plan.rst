@@ -467,6 +467,45 @@ gives at TT. Static IR drop must stay within 3% of the supply on each rail,
 down to those pins adds to the block's, the grid is sized to reach no more
 than half of that, 1.5%, and leaves the other half to the chip.
 
+Clock trees
+-----------
+
+Both clocks get buffer trees from their ports after placement: ``clk`` has
+about 11,600 register sinks behind the port and the 288 clock gates, and
+``ring_clk`` has about 550. The trees are built from LVT buffers alone
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx16f`` root), so every
+net of a tree carries the clock upright. Gated branches are balanced against
+the free ones. The builder is held to 25 ps of skew, and clock wires are
+estimated at the resistance of M5 rather than the kit's blended value, which
+is about two and a half times higher and would stretch the tree.
+
+The tree builder gives macros a tree of their own, which reaches them well
+before the registers, and the memories' 50 ps hold time would then cost many
+hold buffers. The memories' clock pins are therefore taken off ``clk`` before
+the tree is built, and each is then connected to the leaf net whose driver lies
+nearest to its pin. A memory is then clocked with the registers around it, to
+within the skew of the leaves.
+
+Once the tree stands, the constraints are read again with the tree marked as
+built, so that the port budgets count from the mean clock arrival at the
+registers. Setup is repaired first, then hold, with the slow and the fast
+corner loaded together. Hold is repaired to a margin of 12 ps beyond the
+8 ps of hold uncertainty, to cover the difference between wire estimates and
+extracted wires at the fast corner.
+
+=======================================  ===============================
+Figure                                   Limit
+=======================================  ===============================
+skew of each tree, as built              25 ps
+port registers' clock arrival            within 30 ps of their mean, at
+                                         every corner
+slew at register clock pins, typical     60 ps
+=======================================  ===============================
+
+A project script reports the clock arrival at the port registers for both
+clocks and both corners. A port register is one whose D input or output
+reaches a port through buffers and inverters alone.
+
 Test
 ----
 
