@@ -27,7 +27,7 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE all synth floorplan place cts global-route route finish clock-report signoff report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci
+.PHONY: FORCE all synth floorplan place cts global-route route finish clock-report signoff report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
 
 all: place
 
@@ -95,7 +95,7 @@ clock-report: $(FLOW)/9_cts.odb
 # Whole sign-off of the routed block, after the project's own checks. The run
 # writes to its own folder, which it empties first.
 signoff: $(FINAL)/$(TOP).gds
-	$(MAKE) report clock-report scan-check xcheck
+	$(MAKE) report clock-report targets scan-check xcheck
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 
 # Placement report and picture
@@ -129,12 +129,16 @@ ci-flow: synth floorplan place equiv early check-floorplan
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-# Reference model
+# Targets that sign-off does not measure
+targets: $(PLACED_DEF)
+	python3 scripts/check_targets.py $(BUILD)/place/report.txt $(if $(wildcard $(BUILD)/cts/clock_report.txt),--clock-report $(BUILD)/cts/clock_report.txt)
+
+# Reference model and the target check's own test
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model
+	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py
 
 # The test command of continuous integration
-ci: function ci-flow scan-check xcheck model-test
+ci: function ci-flow report targets scan-check xcheck model-test
 
 # Cell counts at 64 and 48 queues
 sizing: $(call stamps,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc))
