@@ -52,8 +52,9 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# Hang each memory clock pin on the nearest leaf net of its old root, so that it is clocked
-# with the registers around it
+# Give each memory clock pin a buffer of its own beside the nearest leaf buffer of its old root,
+# driven from that leaf buffer's input. Hung on the leaf net itself, the 25 fF pin slowed the
+# leaf's registers, and with them the port registers' arrival and the clock slew.
 foreach entry $memory_clocks {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
@@ -73,9 +74,18 @@ foreach entry $memory_clocks {
     if {$best eq ""} {
         error "clock: no leaf net of $root for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "Clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    lassign [$leaf_buffer getLocation] buffer_x buffer_y
+    set microns [$block getDbUnitsPerMicron]
+    set memory [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    $iterm connect $parent
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list [get_pins $memory/$pin]] \
+        -location [list [expr {double($buffer_x) / $microns}] [expr {double($buffer_y) / $microns}]] \
+        -buffer_name clkbuf_memory -net_name clknet_memory
+    puts [format "Clock: %s/%s buffered from %s, %.1f um from its leaf buffer" $memory $pin \
+        [$parent getName] [expr {double($best_distance) / $microns}]]
 }
 
 # Read the constraints again, so that port budgets count from the built tree's mean arrival
@@ -90,6 +100,17 @@ report_worst_slack -min -digits 1
 # Repair setup, then hold at both corners with a margin for the routed wires
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+
+# Repair hold in mode shift too, where scan_en is free, then return to mode func. The shift
+# constraints set clk_period, which the func constraints would otherwise keep.
+unset_case_analysis [get_ports scan_en]
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+unset clk_period ring_period
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+puts "Mode func again: clk period [get_property [get_clocks clk] period] ps"
 
 # Legalize the repair's cells
 detailed_placement

@@ -56,5 +56,34 @@ tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Hold the channels' mouths in the south band to 60% too, because the placer packed them with the
+# link banks' registers and the router then left M6 shorts there. A blockage may not cover a tap
+# cell, so each one steps around the tap columns inside it.
+set core_bottom [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / $micron}]
+foreach channel $link_channels {
+    lassign $channel left right
+    set columns {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R" || [$box yMin] >= $link_y * $micron} continue
+        set x_min [expr {double([$box xMin]) / $micron}]
+        set x_max [expr {double([$box xMax]) / $micron}]
+        if {$x_max > $left && $x_min < $right} {
+            lappend columns [list $x_min $x_max]
+        }
+    }
+    set x $left
+    foreach column [lsort -unique -real -index 0 $columns] {
+        lassign $column x_min x_max
+        if {$x_min - $x > 1.0} {
+            create_blockage -region [list $x $core_bottom $x_min $link_y] -max_density 60
+        }
+        set x [expr {max($x, $x_max)}]
+    }
+    if {$right - $x > 1.0} {
+        create_blockage -region [list $x $core_bottom $right $link_y] -max_density 60
+    }
+}
+
 file mkdir $build_dir/flow
 write_db $build_dir/flow/2_floorplan.odb

@@ -25,6 +25,16 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+
+# Repair hold in mode shift as well, then return to mode func
+unset_case_analysis [get_ports scan_en]
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+unset clk_period ring_period
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+puts "Mode func again: clk period [get_property [get_clocks clk] period] ps"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt/congestion.rpt
 check_placement

@@ -94,8 +94,10 @@ foreach index {1 0} {
 # Hold the link channels to 60% so that the memory pins keep routing room. The blockages stop short
 # of the rows' ends, which hold the endcaps, and the gaps between memory backs need none because the
 # halos already leave them without rows.
+set link_channels {}
 foreach {west east} {0 1 2 3} {
     set left [expr {double([[[dict get $link_banks $west] getBBox] xMax]) / $micron + $macro_halo + 0.5}]
     set right [expr {double([[[dict get $link_banks $east] getBBox] xMin]) / $micron - $macro_halo - 0.5}]
     create_blockage -region [list $left $link_y $right $core_top] -max_density 60
+    lappend link_channels [list $left $right]
 }

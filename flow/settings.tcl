@@ -10,6 +10,7 @@ set flavours {R L SL}
 set memories {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_* SDF* ICG*}
 set sdc_file constraints/$top.sdc
+set shift_sdc_file constraints/${top}_shift.sdc
 set reset_bypass {u_core_reset.u_mode_inv u_core_reset.u_bypass u_ring_reset.u_mode_inv u_ring_reset.u_bypass}
 
 # Floorplan
@@ -36,6 +37,7 @@ set south_regions {rel 1 enq 1 ptr 1 deq 3 cell 3 qstat 3 drop 5 ring 5}
 set strap_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 21.6
+set m7_strap_width 0.544
 
 # Placement
 set place_density 0.62

@@ -102,7 +102,7 @@ def through_buffers(net, end, loads, outputs, design):
         if current == end or any(pin == "SI" for _, pin in loads.get(current, [])):
             return current
         for instance, pin in loads.get(current, []):
-            if pin == "A" and re.match(r"(BUF|INV|HB)", design["components"].get(instance, {}).get("master", "")):
+            if pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", design["components"].get(instance, {}).get("master", "")):
                 following = outputs.get(instance)
                 if following and following not in seen:
                     seen.add(following)
