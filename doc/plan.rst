@@ -308,7 +308,10 @@ Timing plan
 Port budgets are given at 900 MHz and kept as the same share of the period at
 865 MHz. They count from the mean clock arrival at the port registers. Each
 port is registered inside the south band, so the share left inside the block
-holds only the port register, a buffer and a short wire. Other ports are held
+holds only the port register, a buffer and a short wire. Every port that
+switches gets a buffer of its own before placement repair, and ``scan_mode``,
+which is held by case analysis, is buffered at its pin and next to each reset
+synchronizer. Other ports are held
 to 40% of their clock's period in both modes. Inputs are driven by
 ``BUFx2_ASAP7_75t_R`` and outputs loaded with 5 fF.
 
@@ -428,7 +431,10 @@ edges are held to 60% placement density, so that the macro pins keep routing
 room, and they hold the hold buffers that the macros' 50 ps hold time needs,
 up to about five on each input. These channels and the mouths of the south
 band are where congestion is expected, and the first placement sets their
-final widths.
+final widths. The 60% limit reaches down through the south band below each
+channel, stepping around the tap columns there, because the placer otherwise
+packs the channel's mouth with the link banks' registers and the router leaves
+shorts on M6 in it.
 
 The south edge carries all wide interfaces, 316 pins on M5 (110 below
 region 1, 105 below region 3 and 101 below region 5), in the buffer block's
@@ -451,6 +457,12 @@ Followpin rails run on M1 and M2. Straps on M5 and M6 cover the core and reach
 the macros' M4 power pins through macro grids. A mesh on M8 and M9, which
 carry only power, feeds the straps and forms the block's supply pins. Signals
 route on M1 to M7.
+
+The M6 straps reach the mesh through M7 straps 0.544 um wide under each M9
+line, because a via stack straight from M6 to M9 leaves M7 landings wider than
+the 640 nm that the kit allows on M7. The kit's default via arrays place V6
+cuts 34 nm apart, against a rule of 45 nm, so the M6 to M7 vias use a cut pitch
+of 0.078 um and the M8 to M9 vias one of 0.114 um.
 
 =====================  =====  ======  =====
 Macro                  Count  Power   Total
@@ -482,16 +494,21 @@ is about two and a half times higher and would stretch the tree.
 The tree builder gives macros a tree of their own, which reaches them well
 before the registers, and the memories' 50 ps hold time would then cost many
 hold buffers. The memories' clock pins are therefore taken off ``clk`` before
-the tree is built, and each is then connected to the leaf net whose driver lies
-nearest to its pin. A memory is then clocked with the registers around it, to
-within the skew of the leaves.
+the tree is built. Each then gets a buffer of its own, of the same cell as the
+leaf buffer that lies nearest to its pin and driven from that buffer's input, so
+that a memory is clocked with the registers around it. A memory pin hung on the
+leaf net itself (25 fF) slows that leaf's registers, which broke the port
+register skew and the clock slew at TT.
 
 Once the tree stands, the constraints are read again with the tree marked as
 built, so that the port budgets count from the mean clock arrival at the
 registers. Setup is repaired first, then hold, with the slow and the fast
 corner loaded together. Hold is repaired to a margin of 12 ps beyond the
 8 ps of hold uncertainty, to cover the difference between wire estimates and
-extracted wires at the fast corner.
+extracted wires at the fast corner. Hold is repaired once more with the
+``shift`` constraints, where ``scan_en`` is timed as an input, and the
+``func`` constraints are then read again. Global routing repeats all three
+repairs on the routed wire lengths.
 
 =======================================  ===============================
 Figure                                   Limit
