@@ -68,7 +68,36 @@ Runs
      - 0.10
      - not routed
      - 9,313
+   * - route-1
+     - GDS, whole sign-off
+     - 42.7
+     - 0
+     - 11.4 (func), -28.6 (shift)
+     - 3 edges
+     - 2 router, 1,885 deck
+     - 9,558
+   * - route-2
+     - GDS, whole sign-off
+     - 47.7
+     - 0
+     - 1.4 (func), -10.0 (shift)
+     - 6 edges
+     - 0 router, 2,070 deck
+     - 9,414
+   * - route-3
+     - GDS, sign-off subset
+     - 27.4
+     - 0
+     - 11.2 (func), 11.2 (shift)
+     - 4 edges
+     - 0 router, deck partial
+     - 9,353 (placed)
 
-Slack is at the slow corner with ideal clocks and wires estimated from the
-placement, at 1,156 ps. Hold is at the slow corner before the clock tree.
+For placement runs, slack is at the slow corner with ideal clocks and wires
+estimated from the placement, at 1,156 ps, and hold is at the slow corner
+before the clock tree. For routed runs, setup is at the slow corner and hold
+at the fast one, from sign-off's extraction (route-1, route-2) or the flow's
+own (route-3). Overflow counts the global router's gcell edges over the
+adjusted capacity, all of which had real tracks free; the deck counts only
+rules that stock blocks do not break, on the windows that sign-off drew.
 Every figure on a memory path rests on its typical-only view and is an estimate.
