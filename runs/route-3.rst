@@ -66,17 +66,58 @@ which setup repair used on chain 1 in this draw.
      - 53.1%
      - 53.2%
 
-In the sign-off subset, lvs and slack pass (slack 42 of 42, shift hold
-included). Electrical passes the port buffer check and the ``scan_mode``
-pins, but three pins still fail slew at SS by up to 6.8 ps, on the net of
-``u_config.core_rsp_data[12]`` (``_062168_/A`` 0.3268 ns against 0.32). A
-repair of slew on the global routes cleared them, but in that draw the
-router left three markers in the south band below link bank 1, and another
-detailed routing call did not clear them, so that repair is not in the flow.
+The whole sign-off then ran through ``make signoff`` from a clean checkout
+of commit 7e84f7b, which rebuilt the same layout (setup +27.4 ps and hold +11.2 ps
+in the flow's own timing, as above). Its verdict is ``SIGNOFF FAIL`` with 27
+checks passed, and electrical and record failed. drc, clocks and slack now
+pass, shift hold included. An excerpt of the verdict lines is in
+``runs/reports/route-3-signoff.txt``.
 
-Routing passes (6 of 6), with no shorts. The clocks and drc checks had not
-finished when this was written. In the first 28 windows of the deck there
-are no V6.S.1-2-3, M7.W.2 or V0.M1.AUX.3 markers, where route-1 had 493, 56
-and 1 in the same windows. The raw window reports also hold a few M4.W.5,
-M5.W.5, M3.A.1, M3.W.1 and GCUT.AUX.1 markers, as route-1's did, which the
-sign-off did not count there.
+::
+
+    FAIL  electrical   slew/func/SS: 3 pins over; worst _062168_/A 0.3268 ns (at most 0.32)
+    ERROR record       runs/signoff.csv has no row yet
+    SIGNOFF FAIL tomura_qm (not signed off): 27 passed; failed: electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-2
+     - route-3
+   * - Setup slack, func, SS (ps)
+     - +47.7
+     - +47.0
+   * - Hold slack, func, FF (ps)
+     - +1.4
+     - +10.9
+   * - Hold slack, shift, SS (ps)
+     - -10.0
+     - +34.6
+   * - Port-register skew, clk (ps)
+     - 48.6
+     - 23.9
+   * - Clock slew at TT (ps)
+     - 88.6
+     - 27.3
+   * - Deck markers of rules that stock blocks pass
+     - 2,070
+     - 0
+   * - Static IR drop
+     - 2.61%
+     - 2.86%
+   * - Power, TT workload (mW)
+     - 76.6
+     - 77.3
+   * - Utilization
+     - 53.8%
+     - 54.1%
+
+The three slew pins lie on one long net driven by
+``u_config.core_rsp_data[12]`` and miss the limit by 6.8 ps at most. Two
+repairs were tried. A slew repair on the global routes cleared them, but in
+that draw the router left three markers in the south band below link bank 1,
+and another detailed routing call did not clear them. A 20% slew and load
+margin at placement cost 46 ps of setup at global routing, past what the flow
+accepts there. Neither is in the flow, and the item stands in
+``signoff/pending``.

@@ -85,19 +85,18 @@ Runs
      - 0 router, 2,070 deck
      - 9,414
    * - route-3
-     - GDS, sign-off subset
-     - 27.4
+     - GDS, whole sign-off
+     - 47.0
      - 0
-     - 11.2 (func), 11.2 (shift)
+     - 10.9 (func), 34.6 (shift)
      - 4 edges
-     - 0 router, deck partial
-     - 9,353 (placed)
+     - 0 router, 0 deck
+     - 9,597
 
 For placement runs, slack is at the slow corner with ideal clocks and wires
 estimated from the placement, at 1,156 ps, and hold is at the slow corner
 before the clock tree. For routed runs, setup is at the slow corner and hold
-at the fast one, from sign-off's extraction (route-1, route-2) or the flow's
-own (route-3). Overflow counts the global router's gcell edges over the
+at the fast one, from sign-off's extraction. Overflow counts the global router's gcell edges over the
 adjusted capacity, all of which had real tracks free; the deck counts only
 rules that stock blocks do not break, on the windows that sign-off drew.
 Every figure on a memory path rests on its typical-only view and is an estimate.
