@@ -56,7 +56,7 @@ def main():
     height = int(die[3] * SCALE) + 1
     print(f"layout_image: die {die[2]:.1f} x {die[3]:.1f} um")
 
-    # Count standard-cell area in each pixel, and collect the memories
+    # Count logic cell area in each pixel, and collect the memories
     density = numpy.zeros((height, width))
     macros = []
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
@@ -71,7 +71,7 @@ def main():
             cell_width, cell_height = cell_height, cell_width
         if master.startswith("fake"):
             macros.append((x, y, cell_width, cell_height))
-        else:
+        elif not master.startswith(("FILLER", "DECAP", "TAPCELL")):
             density[min(int(y * SCALE), height - 1), min(int(x * SCALE), width - 1)] += cell_width * cell_height
 
     # Shade the cell area by its local density
