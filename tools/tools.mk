@@ -19,18 +19,20 @@ define run_layout
 endef
 
 
-# Equivalence of the placed netlist with the RTL, with scan held off and scan_out taken off both sides.
+# Equivalence of a netlist with the RTL, with scan held off and scan_out taken off both sides.
+# $(1) is the netlist. With $(2), a frozen netlist stands as the reference in place of the RTL, in
+# folder $(3), and the synthesis hints are left out because both sides carry the layout's names.
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real folder with the
 # inputs one level below.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_DIR = $(realpath $(BUILD))/$(or $(3),equiv)
 define run_equivalence
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v \
-	    $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	    $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(or $(2),$(RTL)) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/remove_scan_out.py $(1) $(EQUIV_DIR)/in/net.v
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(EQUIV_LIBS))|' \
-	    -e 's|@HINTS@|$(realpath $(BUILD))/synth/stages|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	    $(if $(2),-e '/@HINTS@/d',-e 's|@HINTS@|$(realpath $(BUILD))/synth/stages|') tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 endef
 comma := ,
