@@ -189,13 +189,13 @@ Ports
      - out
      - 64
      - one bit a queue, set while the queue holds a cell
-   * - ``ring_in_valid``, ``ring_in_data``
+   * - ``ring_in_valid``, ``ring_in_header``, ``ring_in_data``
      - in
-     - 1, 32
+     - 1, 1, 32
      - configuration ring, from the previous slice, in ``ring_clk``
-   * - ``ring_out_valid``, ``ring_out_data``
+   * - ``ring_out_valid``, ``ring_out_header``, ``ring_out_data``
      - out
-     - 1, 32
+     - 1, 1, 32
      - configuration ring, to the next slice, in ``ring_clk``
 
 Every output but ``scan_out`` comes from a register, gated by the
@@ -260,25 +260,39 @@ For a first cell sampled at edge *e* for queue *q*, with *n* = ceil(bytes /
 * *P* is the mirror pool's size and *M* the number of kept first cells not yet
   released on the mirror lane. *M* may be taken at any edge from *e* - 4 to
   *e* + 2, because the report is decided two cycles after the first cell.
-* *S* is the sum of the 64 queues' reserves.
-* The free shared cells are *U* = max(0, *F* - *S* - *P*).
+* *R* is the reserve of *q*, and *r* = max(0, *R* - *L*) is what is left of
+  it. *x* = max(0, *n* - *r*) is the number of the packet's cells beyond it.
+* *V* is the unfilled reserves, the sum over all 64 queues of max(0,
+  *R*\ :sub:`q` - *L*\ :sub:`q`). It follows every append, dequeue, reserve
+  write and queue loss, and lags them by up to 8 cycles.
+* The free shared cells are *U* = max(0, *F* - *V* - (*P* - *M*)), the free
+  pointers less those held back for unfilled reserves and for the mirror
+  pool's unused places.
 * alpha is 2 to the power (code - 3), for the queue's alpha code 0 to 6.
   alpha times *U* is rounded down.
 
-The packet is dropped for exhaustion when *F* < *n* + 4 + (*P* - *M*), where 4
-covers the cells still in the pipeline. Otherwise it is dropped at the
-threshold when *L* > *R* and *L* - *R* >= alpha * *U*, where *R* is the
-queue's reserve. Otherwise it is admitted. An admitted packet with
-``enq_ecn`` = 1 is marked when *L* > *T*, where *T* is the queue's ECN step
-threshold, and then every cell of it leaves with ``cell_ce`` = 1.
+The packet is dropped for exhaustion when *x* > 0 and *U* < *x* + 8, where 8
+covers the cells still in the pipeline and the dequeues that *V* has not yet
+counted. Otherwise it is dropped at the
+threshold when *L* > *R* and *L* - *R* >= alpha * *U*. Otherwise it is
+admitted. A packet that fits into what is left of its queue's reserve (*x* =
+0) is never dropped for exhaustion. An admitted packet with ``enq_ecn`` = 1
+is marked when *L* > *T*, where *T* is the queue's ECN step threshold, and
+then every cell of it leaves with ``cell_ce`` = 1.
 
 The reserves, alpha codes and step thresholds are those in force at edge
-*e*. Because *F* lags, a packet that arrives within 4 cycles of another
-packet's allocations or of releases can be decided on either count. A
-testbench must accept either outcome in that window.
+*e*. Because *F* and *V* lag, a packet that arrives within 4 cycles of
+another packet's allocations or of releases, or within 8 cycles of appends,
+dequeues or a reserve write, can be decided on either count. A testbench must accept either outcome in
+that window.
 
-The exhaustion test guarantees that every cell of an admitted packet gets a
-pointer, and that the mirror pool always has its cells.
+The exhaustion test keeps the free pointers at or above *V* + (*P* - *M*), so
+every queue can always fill its reserve, every cell of an admitted packet gets
+a pointer, and the mirror pool always has its cells. A ring write that raises
+a reserve or the pool size, or a double-bit error in a free-list word, can
+leave fewer free pointers than that until cells leave. In that time a cell of
+an admitted packet that finds no free pointer is answered with
+``ptr_discard`` = 1 and is not stored.
 
 Drop reports
 ~~~~~~~~~~~~
@@ -312,6 +326,19 @@ which leaves the queue. An empty queue gives ``cell_none`` = 1.
 A cell from a descriptor sampled at edge *e* is in its queue for every
 request sampled at edge *e* + 4 or later, and not for a request sampled at
 edge *e* + 3 or before. Requests may name the same queue in every cycle.
+
+A pointer therefore appears on the ``cell_`` port no sooner than 5 cycles
+after its ``ptr_`` response (at edge *e* + 10 at the earliest). The buffer
+block must have written a cell's data within those 5 cycles. The report of a
+kept first cell comes on ``drop_`` in the same cycle as its ``ptr_`` response,
+so the mirror side must not read the cell sooner than 5 cycles after the
+report either.
+
+The slice takes a descriptor and a request in every cycle, also when the
+buffer is nearly full and most queues are paused. The allocator keeps the
+free pointers spread over the four link banks as the buffer fills, so the
+last free cells never collect in one bank, whose single port would then
+serve every link read and write.
 
 ``deq_ready`` is low while the core is in reset or initializing, when one of
 the four link write queues holds six entries or more, and for one cycle after
@@ -391,10 +418,17 @@ Configuration ring
 
 The ring carries 32-bit words in ``ring_clk``. A slot with ``ring_in_valid``
 = 0 is idle. Every word that the slice does not take leaves on ``ring_out``
-exactly 3 cycles of ``ring_clk`` after it came in, so the slices of a ring
-need no identity.
+exactly 3 cycles of ``ring_clk`` after it came in, with its header bit, so the
+slices of a ring need no identity.
 
-A frame is a header word followed by its data words in consecutive slots.
+A frame is a header word, with ``ring_in_header`` = 1, followed by its data
+words, with the header bit 0, in consecutive slots. A word is decoded as a
+header only when its header bit is 1. A header always starts a new frame, and
+a frame that is still open is abandoned, so a request to this slice that lost
+its data word gets no response and changes nothing. A data word outside an
+open frame is forwarded and never decoded, and an idle slot ends a frame.
+After a ring reset no frame is open, so the slice decodes nothing until the
+next header.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +475,9 @@ A frame is a header word followed by its data words in consecutive slots.
      - 1
 
 A request with hops = 0 is addressed to this slice. The slice takes it off
-the ring, so its slots leave as idle slots. A request with hops > 0 leaves
+the ring, so its slots leave as idle slots (valid and header bit 0). The first
+word of a response leaves with ``ring_out_header`` = 1 and its other words
+with 0. A request with hops > 0 leaves
 with hops lowered by one. Every other frame, responses included, leaves
 unchanged. A response has hops = 0 and the request's tag and address.
 
@@ -543,9 +579,13 @@ carry 32 bits.
      - RO
      - status: initialized [0]
      - 0, then 1
+   * - 0x0219
+     - RO
+     - unfilled reserves *V* [19:0]
+     - 1024
 
-A queue settings write with an alpha code of 7 stores 6. The sum *S* follows
-every reserve write. The counters at 0x0210 to 0x0216 saturate at 2^32 - 1.
+A queue settings write with an alpha code of 7 stores 6. *V* follows every
+reserve write. The counters at 0x0210 to 0x0216 saturate at 2^32 - 1.
 
 Error injection flips the enabled bits, counted over the whole stored word
 (data and check bits, 0 to 38 for a link word and 0 to 121 for a free-list
@@ -610,10 +650,15 @@ Meeting on one resource
 Resets
 ------
 
-Each reset asserts at once and releases on an edge of its own clock, after
-two edges. While ``rst_n`` is low and until initialization ends, every ready
-and valid output in ``clk`` is 0, so no port accepts a transfer. The same
-holds for ``ring_out_valid`` while ``ring_rst_n`` is low.
+Each reset pin is synchronized to its own clock in both directions. The
+reset takes effect at the second or third edge of that clock after the pin
+falls and ends at the fourth or fifth edge after the pin rises, and the pin
+must stay low across at least three edges. From the edge at which ``rst_n``
+takes effect until initialization ends, every ready and valid output in
+``clk`` is 0, so no port accepts a transfer. The same holds for
+``ring_out_valid`` while the ring reset is in effect. Outputs change only
+just after an edge of their own clock, also when a reset pin falls in
+mid-cycle.
 
 A core reset alone empties every queue, voids every pointer handed out before
 it, clears the counters, the flow cache, the error counters and the mirror
@@ -624,6 +669,11 @@ reads 1. The buffer block and the mirror side must discard every pointer that
 they held before the reset and never release it. The ring keeps running,
 and requests for the slice are answered with not ready.
 
+After a core reset the slice is outside a packet. If the reset cut a packet,
+its remaining cells (with ``enq_first`` = 0) are answered with
+``ptr_discard`` = 1 and change no queue, as is every descriptor until one
+with ``enq_first`` = 1 arrives.
+
 A ring reset alone leaves the queues and the registers as they are, and
 traffic goes on. The ring node drops what it holds. A request that was
 waiting in the core (a counter read waiting for a free cycle) is cancelled,
@@ -631,6 +681,11 @@ and a write that had already taken effect stays. Neither gets a response,
 and a completion that comes back after the ring reset is dropped because its
 tag no longer matches. The controller sends its next request after the ring
 reset ends.
+
+The ring reset reaches the core's half of the crossing through a two-flop
+synchronizer, so a ring write that is under way when the ring reset is
+asserted either takes effect whole, at one ``clk`` edge, or not at all. A
+register read afterwards holds the old value or the new one.
 
 In scan mode (``scan_mode`` = 1) each synchronized reset follows its reset
 pin directly.

@@ -45,12 +45,18 @@ Reset           Domain        Asserted alone
 ==============  ============  ====================================================
 
 Each reset pin goes to a ``qm_reset_sync``, two asynchronously cleared
-flops that stay out of the scan chains. The synchronized reset asserts as soon
-as the pin falls and releases on the second edge after it rises. It gates
-every ready and valid output of its domain directly, so no port accepts a
-transfer from the moment the reset is asserted. The flops behind it reset
-synchronously, because no ASAP7 scan flop has an asynchronous reset, so the
-domain's clock must run while its reset is low. Each synchronized reset is
+flops followed by a two-flop synchronizer of the same clock, none of them in
+the scan chains. The cleared pair catches a reset pulse of any length, and the
+synchronizer behind it makes the synchronized reset both assert and release
+on a clock edge, at the second or third edge after the pin falls and the
+fourth or fifth after it rises. A reset that asserted as the pin fell would
+change the ready and valid outputs, and the reset inputs of every flop, at a
+time unrelated to the clock, inside the setup window of the neighbours' flops
+and of the flops behind it. The synchronized reset gates every ready and valid
+output of its domain, so no port accepts a transfer from the edge at which the
+reset takes effect. The flops behind it reset synchronously, because no ASAP7
+scan flop has an asynchronous reset, so the domain's clock must run while its
+reset is low. Each synchronized reset is
 also brought into the other domain, where it clears that side of the crossing
 and cancels the operations that the crossing had started.
 
@@ -206,11 +212,18 @@ always wins. Each bank has an eight-entry write queue that drains in any cycle
 in which its bank is not read, and a read of a row that is queued or being
 written takes the newest word from the write path. The allocator chooses the
 bank of each new cell pseudo-randomly, from a linear feedback shift register,
-among the banks with a free pointer ready, and skips a bank whose write queue
-holds more than four entries. A queue's successive cells therefore lie in
-independent banks, so neither a resumed egress nor one queue served alone can
-pile reads on one bank. If a write queue still reaches six entries,
-``deq_ready`` falls until it drains.
+among the banks with a free pointer ready. It prefers banks whose free count
+lies within 8 of the largest bank's, and among those it skips a bank whose
+write queue holds more than four entries. Where no bank meets both, it drops
+the write-queue condition first and then the count condition, so the bank
+with the most pointers is never skipped. A queue's successive cells therefore
+lie in independent banks, so neither a resumed egress nor one queue served
+alone can pile reads on one bank. The count condition keeps the free pointers
+spread over the banks as the buffer fills. Without it the last few dozen free
+cells of a nearly full buffer often lie in one or two banks, and a queue that
+still moves a cell in and out every cycle then needs that bank's single port
+for every link read and write, which halves its rate. If a write queue still
+reaches six entries, ``deq_ready`` falls until it drains.
 
 Dequeue
 ~~~~~~~
@@ -251,7 +264,11 @@ each release lane. The free count used for admission counts only pointers that
 can be allocated.
 
 A mirror pool (16 cells by default) is set aside from the shared pool for the
-kept first cells of dropped packets. The single-port flow cache is read in E0
+kept first cells of dropped packets. The queue state keeps the sum of the
+unfilled reserves, which the admission rule holds back from the shared cells
+together with the pool's unused places, so that every queue can always fill
+its reserve. The sum follows each queue update, reserve write and queue loss
+exactly, a cycle after the queue update. The single-port flow cache is read in E0
 and, after a report, written in E2, so it checks one dropped first cell every
 two cycles. Drops beyond that, beyond the pool or suppressed by the window are
 counted as unreported.
@@ -266,7 +283,11 @@ Configuration ring
 ~~~~~~~~~~~~~~~~~~
 
 The ring node runs in ``ring_clk`` and forwards every word it does not take
-after three cycles. A request addressed to the slice crosses into ``clk``
+after three cycles, with its header bit. The header bit marks the first word
+of each frame, so a node that leaves a ring reset, or whose neighbour was
+reset, between a header and its data word never takes a data word for a
+header. Because a response may fill the idle run behind a request exactly,
+neither an idle slot nor the count of words could mark the frames reliably. A request addressed to the slice crosses into ``clk``
 through a handshake with held data, one request at a time, qualified by a
 synchronized toggle. Each completion carries its request's tag, and the ring
 side drops a completion whose tag does not match. The frames and registers are

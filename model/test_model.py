@@ -5,9 +5,9 @@ import pytest
 import tomura_qm as qm
 
 
-def rule(length, reserve=16, alpha_code=3, cells=1, reserve_sum=1024, pool=16, mirrored=0):
-    return dict(length=length, cells=cells, reserve_sum=reserve_sum, pool=pool,
-                mirrored=mirrored, reserve=reserve, alpha_code=alpha_code)
+def rule(length, reserve=16, alpha_code=3, cells=1, pool=16, mirrored=0):
+    return dict(length=length, cells=cells, pool=pool, mirrored=mirrored, reserve=reserve,
+                alpha_code=alpha_code)
 
 
 # Admission rule
@@ -20,40 +20,54 @@ def test_cells_of_packet():
 
 
 def test_alpha_scales_free_shared_cells():
-    shared = qm.free_shared(1200, 1024, 16)
+    shared = qm.free_shared(1200, 1024, 16, 0)
     assert shared == 160
     assert qm.alpha_times(0, shared) == 20
     assert qm.alpha_times(3, shared) == 160
     assert qm.alpha_times(6, shared) == 1280
     assert qm.alpha_times(7, shared) == 1280
     assert qm.alpha_times(0, 7) == 0
-    assert qm.free_shared(1000, 1024, 16) == 0
+    assert qm.free_shared(1000, 1024, 16, 0) == 0
+    assert qm.free_shared(1000, 960, 16, 6) == 30
 
 
 @pytest.mark.parametrize("alpha_code, admitted_at, dropped_at", [(0, 35, 36), (3, 175, 176), (6, 1295, 1296)])
 def test_threshold_against_given_free_cells(alpha_code, admitted_at, dropped_at):
-    # F 1200, S 1024, P 16 give U 160 and a reserve of 16 above it
-    assert qm.decide(free=1200, **rule(admitted_at, alpha_code=alpha_code)) == qm.ADMIT
-    assert qm.decide(free=1200, **rule(dropped_at, alpha_code=alpha_code)) == qm.THRESHOLD
+    # F 1200, V 1024, P 16 give U 160 and a reserve of 16 above it
+    assert qm.decide(free=1200, unfilled=1024, **rule(admitted_at, alpha_code=alpha_code)) == qm.ADMIT
+    assert qm.decide(free=1200, unfilled=1024, **rule(dropped_at, alpha_code=alpha_code)) == qm.THRESHOLD
 
 
 def test_reserve_admits_with_no_shared_cells():
-    assert qm.decide(free=1000, **rule(16)) == qm.ADMIT
-    assert qm.decide(free=1000, **rule(17)) == qm.THRESHOLD
-    assert qm.decide(free=1000, **rule(0, reserve=0)) == qm.ADMIT
-    assert qm.decide(free=1000, **rule(1, reserve=0)) == qm.THRESHOLD
+    # U is 0: what is left of the reserve is admitted, a cell beyond it is not
+    assert qm.decide(free=1000, unfilled=1000, **rule(15)) == qm.ADMIT
+    assert qm.decide(free=1000, unfilled=1000, **rule(12, cells=4)) == qm.ADMIT
+    assert qm.decide(free=1000, unfilled=1000, **rule(12, cells=5)) == qm.EXHAUSTION
+    assert qm.decide(free=1000, unfilled=1000, **rule(16)) == qm.EXHAUSTION
+    assert qm.decide(free=1000, unfilled=1000, **rule(0, reserve=0)) == qm.EXHAUSTION
 
 
 def test_exhaustion_margin_counts_pipeline_and_mirror_pool():
-    # n 3, margin 4, P - M 16 - 6
-    assert qm.decide(free=16, **rule(0, cells=3, mirrored=6)) == qm.EXHAUSTION
-    assert qm.decide(free=17, **rule(0, cells=3, mirrored=6, reserve_sum=0)) == qm.ADMIT
+    # x 3, margin 8, P - M 16 - 6
+    assert qm.decide(free=20, unfilled=0, **rule(16, cells=3, mirrored=6)) == qm.EXHAUSTION
+    assert qm.decide(free=21, unfilled=0, **rule(16, cells=3, mirrored=6)) == qm.ADMIT
+
+
+def test_large_packets_leave_other_reserves_alone():
+    # 32 empty queues with reserves of 8 hold back 256 pointers and the pool 16,
+    # so 302 free pointers leave 30 shared cells
+    empty_queue = rule(0, reserve=8, alpha_code=6, cells=36)
+    assert qm.decide(free=302, unfilled=256, **empty_queue) == qm.EXHAUSTION
+    assert qm.decide(free=302, unfilled=256, **dict(empty_queue, cells=30)) == qm.ADMIT
+    # an 8-cell packet into an empty queue fits its reserve whatever U is
+    assert qm.decide(free=264, unfilled=256, **dict(empty_queue, cells=8)) == qm.ADMIT
 
 
 def test_lag_window_gives_every_outcome_between_its_ends():
-    outcomes = qm.decisions_in_window(16, 1200, **rule(36, alpha_code=0, cells=3, mirrored=6))
+    outcomes = qm.decisions_in_window(16, 1200, 1024, 1024, **rule(36, alpha_code=0, cells=3, mirrored=6))
     assert outcomes == {qm.EXHAUSTION, qm.THRESHOLD}
-    assert qm.decisions_in_window(1200, 1200, **rule(35, alpha_code=0)) == {qm.ADMIT}
+    assert qm.decisions_in_window(1200, 1200, 1000, 1024, **rule(35, alpha_code=0)) == {qm.ADMIT}
+    assert qm.decisions_in_window(1200, 1200, 1024, 1100, **rule(35, alpha_code=0)) == {qm.THRESHOLD, qm.ADMIT}
 
 
 def test_ce_above_step_threshold_and_not_at_it():
@@ -104,16 +118,34 @@ def test_forward_takes_own_requests_and_lowers_hops():
     write_here = qm.ring_header(qm.KIND_WRITE, 0, 1, 0x0200)
     read_beyond = qm.ring_header(qm.KIND_READ, 3, 2, 0x0100)
     other_response = qm.ring_header(qm.KIND_READ_DATA, 0, 4, 0x0101)
-    slots = [write_here, 0x12345678, None, read_beyond, other_response, 1, 2, None]
+    slots = [(1, write_here), (0, 0x12345678), None, (1, read_beyond), (1, other_response), (0, 1), (0, 2), None]
     out, taken = qm.forward(slots)
     assert taken == [[write_here, 0x12345678]]
-    assert out == [None, None, None, read_beyond - (1 << 23), other_response, 1, 2, None]
+    assert out == [None, None, None, (1, read_beyond - (1 << 23)), (1, other_response), (0, 1), (0, 2), None]
+
+
+def test_header_bit_frames_after_a_cut():
+    write_here = qm.ring_header(qm.KIND_WRITE, 0, 1, 0x0200)
+    write_beyond = qm.ring_header(qm.KIND_WRITE, 2, 2, 0x0000)
+    read_here = qm.ring_header(qm.KIND_READ, 0, 3, 0x0217)
+    # a data word seen first, as after a ring reset, is forwarded and not decoded
+    out, taken = qm.forward([(0, read_here), (1, read_here)])
+    assert out == [(0, read_here), None]
+    assert taken == [[read_here]]
+    # a write header that loses its data word to the next header is abandoned
+    out, taken = qm.forward([(1, write_here), (1, read_here), (0, 5)])
+    assert taken == [[read_here]]
+    assert out == [None, None, (0, 5)]
+    # a passing write keeps its header bit and its data word
+    out, taken = qm.forward([(1, write_beyond), (0, 0x0BADCAFE)])
+    assert out == [(1, write_beyond - (1 << 23)), (0, 0x0BADCAFE)]
+    assert taken == []
 
 
 def test_response_goes_into_first_run_long_enough():
     out = [None, 7, None, None, 8, None, None, None, None]
     words = qm.response_frame(qm.ring_header(qm.KIND_READ, 0, 3, 0x0140), qm.KIND_READ_DATA, (5 << 32) | 6)
-    assert words == [qm.ring_header(qm.KIND_READ_DATA, 0, 3, 0x0140), 5, 6]
+    assert words == [(1, qm.ring_header(qm.KIND_READ_DATA, 0, 3, 0x0140)), (0, 5), (0, 6)]
     assert qm.place_response(out, words) == 5
     assert qm.place_response([None, 1], [1, 2]) is None
 
@@ -129,11 +161,19 @@ def test_flow_cache_window_and_wrap():
     assert cache.suppresses(0xABCDEF01, 10 + (1 << 32), 100)
 
 
+def hold_shared(model, shared):
+    # set queue 2's reserve so that U comes out at the given value
+    others = model.unfilled() - max(0, qm.unpack_settings(model.settings[2])[0] - model.length[2])
+    reserve = model.free_count() - shared - (model.pool - model.mirrored) - others
+    model.write(0x0002, qm.pack_settings(reserve, 256, 3))
+
+
 def dropping_slice():
+    # queue 1 holds one cell above a reserve of 0, and alpha 1/8 of U = 12 is 1
     model = qm.Slice()
-    model.write(0x0001, qm.pack_settings(0, 256, 3))
-    model.write(0x0002, qm.pack_settings(10000, 256, 3))
+    model.write(0x0001, qm.pack_settings(0, 256, 0))
     model.enqueue(100, 1, 1, 1, 64, 64, flow=0x100)
+    hold_shared(model, 12)
     return model
 
 
@@ -152,6 +192,7 @@ def test_dropped_first_cells_in_consecutive_cycles():
 def test_suppression_and_mirror_pool():
     model = dropping_slice()
     model.write(0x0200, 1)
+    hold_shared(model, 12)
     kept = model.enqueue(200, 1, 1, 1, 64, 64, flow=0x201)
     assert model.enqueue(210, 1, 1, 1, 64, 64, flow=0x301)[0] is True
     model.release(220, kept[1], mirror=True)

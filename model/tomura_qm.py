@@ -7,7 +7,7 @@ POINTERS = 8192
 BANK_POINTERS = 2048
 QUEUES = 64
 CELL_BYTES = 256
-PIPELINE_MARGIN = 4
+SHARED_MARGIN = 8
 FREE_LAG = 4
 MASK32 = (1 << 32) - 1
 
@@ -29,14 +29,15 @@ def alpha_times(code, shared):
     return shared >> (3 - code)
 
 
-def free_shared(free, reserve_sum, pool):
-    return max(0, free - reserve_sum - pool)
+def free_shared(free, unfilled, pool, mirrored):
+    return max(0, free - unfilled - (pool - mirrored))
 
 
-def decide(length, cells, free, reserve_sum, pool, mirrored, reserve, alpha_code):
-    if free < cells + PIPELINE_MARGIN + (pool - mirrored):
+def decide(length, cells, free, unfilled, pool, mirrored, reserve, alpha_code):
+    beyond = max(0, cells - max(0, reserve - length))
+    shared = free_shared(free, unfilled, pool, mirrored)
+    if beyond > 0 and shared < beyond + SHARED_MARGIN:
         return EXHAUSTION
-    shared = free_shared(free, reserve_sum, pool)
     if length > reserve and length - reserve >= alpha_times(alpha_code, shared):
         return THRESHOLD
     return ADMIT
@@ -46,12 +47,12 @@ def marked(length, ecn, step_threshold):
     return bool(ecn) and length > step_threshold
 
 
-def decisions_in_window(free_low, free_high, **rule):
-    # The decision only moves towards admission as F rises, so the two ends
-    # of the lag window bound every outcome that the slice may give.
+def decisions_in_window(free_low, free_high, unfilled_low, unfilled_high, **rule):
+    # The decision only moves towards admission as F rises and as V falls, so
+    # the two corners of the lag windows bound every outcome that the slice may give.
     order = [EXHAUSTION, THRESHOLD, ADMIT]
-    low = order.index(decide(free=free_low, **rule))
-    high = order.index(decide(free=free_high, **rule))
+    low = order.index(decide(free=free_low, unfilled=unfilled_high, **rule))
+    high = order.index(decide(free=free_high, unfilled=unfilled_low, **rule))
     return set(order[low:high + 1])
 
 
@@ -103,6 +104,7 @@ FIXED_REGISTERS = {
     0x0216: ("unreported_drops", "RO", 0, MASK32),
     0x0217: ("free_count", "RO", POINTERS, 0x3FFF),
     0x0218: ("status", "RO", 0, 1),
+    0x0219: ("unfilled_reserves", "RO", QUEUES * 16, 0xFFFFF),
 }
 
 
@@ -147,36 +149,49 @@ def is_request(kind):
 
 
 def response_frame(request_word, kind, value=0):
+    """Return a response as (header bit, word) slots."""
     head = parse_header(request_word)
-    words = [ring_header(kind, 0, head["tag"], head["address"])]
+    words = [(1, ring_header(kind, 0, head["tag"], head["address"]))]
     if kind == KIND_READ_DATA:
-        words += [(value >> 32) & MASK32, value & MASK32]
+        words += [(0, (value >> 32) & MASK32), (0, value & MASK32)]
     return words
 
 
 def forward(slots):
     """Split an incoming slot stream into forwarded slots and taken requests.
 
-    slots holds None for an idle slot or a 32-bit word. The result gives the
-    outgoing slots before any response is placed (3 cycles later) and the
-    frames addressed to this slice.
+    slots holds None for an idle slot or a (header bit, word) pair. The result
+    gives the outgoing slots before any response is placed (3 cycles later)
+    and the whole requests addressed to this slice, as lists of words. A
+    header starts a new frame and abandons an open one, an idle slot ends a
+    frame, and a data word outside an open frame is forwarded undecoded.
     """
-    out, taken, index = [None] * len(slots), [], 0
-    while index < len(slots):
-        word = slots[index]
-        if word is None:
-            index += 1
+    out, taken, frame = [None] * len(slots), [], None
+    for index, slot in enumerate(slots):
+        if slot is None:
+            frame = None
             continue
-        head = parse_header(word)
-        length = FRAME_WORDS.get(head["kind"], 1)
-        frame = slots[index:index + length]
-        if is_request(head["kind"]) and head["hops"] == 0:
-            taken.append(frame)
+        header, word = slot
+        if header:
+            head = parse_header(word)
+            mine = is_request(head["kind"]) and head["hops"] == 0
+            frame = {"words": [word], "left": FRAME_WORDS.get(head["kind"], 1) - 1, "mine": mine}
+            if not mine:
+                if is_request(head["kind"]):
+                    word -= 1 << 23
+                out[index] = (1, word)
+        elif frame is not None and frame["left"] > 0:
+            frame["left"] -= 1
+            frame["words"].append(word)
+            if not frame["mine"]:
+                out[index] = (0, word)
         else:
-            if is_request(head["kind"]):
-                frame = [word - (1 << 23)] + frame[1:]
-            out[index:index + length] = frame
-        index += length
+            out[index] = (0, word)
+            continue
+        if frame["left"] == 0:
+            if frame["mine"]:
+                taken.append(frame["words"])
+            frame = None
     return out, taken
 
 
@@ -244,8 +259,9 @@ class Slice:
         self.next_bank = 0
 
     # registers
-    def reserve_sum(self):
-        return sum(unpack_settings(word)[0] for word in self.settings)
+    def unfilled(self):
+        return sum(max(0, unpack_settings(word)[0] - length)
+                   for word, length in zip(self.settings, self.length))
 
     def free_count(self):
         return sum(len(bank) for bank in self.free)
@@ -276,7 +292,8 @@ class Slice:
                   "mirror_pool": lambda: self.pool, "report_window": lambda: self.window,
                   "release_errors": lambda: self.release_errors,
                   "unreported_drops": lambda: self.unreported,
-                  "free_count": self.free_count, "status": lambda: 1}
+                  "free_count": self.free_count, "status": lambda: 1,
+                  "unfilled_reserves": self.unfilled}
         return KIND_READ_DATA, values.get(name, lambda: 0)()
 
     def counter_word1(self, queue):
@@ -332,7 +349,7 @@ class Slice:
         reserve, step, alpha = unpack_settings(self.settings[queue])
         length = self.length[queue]
         free = self.free_count() if free is None else free
-        decision = decide(length, cells_of(pkt_bytes), free, self.reserve_sum(), self.pool,
+        decision = decide(length, cells_of(pkt_bytes), free, self.unfilled(), self.pool,
                           self.mirrored, reserve, alpha)
         packet = {"queue": queue, "bytes": pkt_bytes, "decision": decision, "cells": [],
                   "ce": decision == ADMIT and marked(length, ecn, step), "reported": False}
