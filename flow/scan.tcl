@@ -62,5 +62,10 @@ proc is_first_stage {inst} {
     if {[[$driver getMaster] findMTerm CLK] eq "NULL"} {
         return 0
     }
+
+    # A reset synchronizer's cleared pair changes as its pin falls, at any time in the cycle
+    if {[string match DFFASRHQN* [[$driver getMaster] getName]]} {
+        return 1
+    }
     return [expr {[clock_of $driver] ne [clock_of $inst]}]
 }

@@ -43,6 +43,7 @@ module qm_config #(
   // status and error events
   input  logic        init_done,
   input  logic [13:0] free_count,
+  input  logic [19:0] unfilled_reserves,
   input  logic        link_err_single,
   input  logic        link_err_double,
   input  logic [1:0]  link_err_bank,
@@ -74,6 +75,7 @@ module qm_config #(
   localparam logic [15:0] ADDR_UNREPORTED = 16'h0216;
   localparam logic [15:0] ADDR_FREE_COUNT = 16'h0217;
   localparam logic [15:0] ADDR_STATUS = 16'h0218;
+  localparam logic [15:0] ADDR_UNFILLED = 16'h0219;
 
   logic        req_valid;
   logic        req_write;
@@ -144,6 +146,7 @@ module qm_config #(
       ADDR_UNREPORTED:     global_data[31:0] = unreported_drops;
       ADDR_FREE_COUNT:     global_data[13:0] = free_count;
       ADDR_STATUS:         global_data[0] = init_done;
+      ADDR_UNFILLED:       global_data[19:0] = unfilled_reserves;
       default:             global_readable = 1'b0;
     endcase
   end

@@ -30,7 +30,7 @@ module qm_enqueue (
   input  logic [13:0] adm_reserve,
   input  logic [13:0] adm_ecn_threshold,
   input  logic [2:0]  adm_alpha,
-  input  logic [19:0] reserve_sum,
+  input  logic [19:0] unfilled_reserves,
 
   output logic        app_valid,
   output logic [5:0]  app_queue,
@@ -62,7 +62,9 @@ module qm_enqueue (
   output logic        unreported_drop
 );
 
-  localparam logic signed [15:0] PIPELINE_CELLS = 16'sd4;
+  // Four cells of the previous packet can still be in the pipeline, and four dequeues can be
+  // missing from the lagging unfilled-reserve sum, so admission keeps eight shared cells in hand.
+  localparam logic signed [15:0] SHARED_MARGIN = 16'sd8;
 
   // descriptor register at the port
   logic        e0_valid;
@@ -117,37 +119,41 @@ module qm_enqueue (
     end
   end
 
-  // derive the unused shared cells and the exhaustion limit from the lagging counts
-  // The pool count is delayed once more so that it moves together with free_count. The terms
-  // without free_count are summed a cycle ahead, which only delays a ring write by a cycle.
-  logic [20:0]        reserved_cells;
-  logic signed [15:0] pool_margin;
-  logic signed [20:0] shared_difference;
+  // derive the free shared cells and the exhaustion room from the lagging counts
+  // The pool count is delayed once more so that it moves together with free_count.
+  logic signed [9:0]  pool_offset;
+  logic signed [9:0]  pool_offset_short;
+  logic signed [21:0] shared_difference;
+  logic signed [21:0] room_difference;
   logic [13:0]        shared_free;
+  logic [13:0]        exhaust_room;
   logic [7:0]         pool_count;
-  logic signed [15:0] exhaust_base;
 
-  assign shared_difference = 21'(free_count) - reserved_cells;
+  assign shared_difference = 22'(free_count) + 22'(pool_offset) - 22'(unfilled_reserves);
+  assign room_difference = 22'(free_count) + 22'(pool_offset_short) - 22'(unfilled_reserves);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved_cells <= '0;
-      pool_margin <= '0;
+      pool_offset <= '0;
+      pool_offset_short <= '0;
       shared_free <= '0;
-      exhaust_base <= '0;
+      exhaust_room <= '0;
     end else begin
-      reserved_cells <= 21'(reserve_sum) + 21'(cfg_pool_size);
-      pool_margin <= 16'(pool_count) - 16'(cfg_pool_size) - PIPELINE_CELLS;
+      pool_offset <= 10'(pool_count) - 10'(cfg_pool_size);
+      pool_offset_short <= 10'(pool_count) - 10'(cfg_pool_size) - 10'(SHARED_MARGIN);
       shared_free <= (shared_difference < 0) ? 14'd0 : shared_difference[13:0];
-      exhaust_base <= 16'(free_count) + pool_margin;
+      exhaust_room <= (room_difference < 0) ? 14'd0 : room_difference[13:0];
     end
   end
 
   // read the queue and compare what does not depend on the previous descriptors
   // The threshold test L - R >= max(1, alpha * U) is split so that E0 forms L - R and the
-  // share side by side, and E1 only compares them.
+  // share side by side, and E1 only compares them. The exhaustion test x > 0 and U < x + 8
+  // is the same as x > max(0, U - 8), the room. With x = max(0, n - max(0, R - L)) that holds
+  // exactly when n exceeds the room and L - R exceeds the room less n, so E0 forms the room
+  // less n and E1 compares it with L - R like the share.
   logic [6:0]         e0_cells;
-  logic               e0_exhaust;
+  logic signed [15:0] e0_room_left;
   logic [2:0]         alpha_code;
   logic [16:0]        alpha_share;
   logic [16:0]        e0_share;
@@ -158,7 +164,7 @@ module qm_enqueue (
 
   assign adm_queue = e0_queue;
   assign e0_cells = 7'(e0_pkt_bytes[13:8]) + 7'(e0_pkt_bytes[7:0] != '0);
-  assign e0_exhaust = exhaust_base < 16'sd0 + $signed(16'(e0_cells));
+  assign e0_room_left = $signed(16'(exhaust_room)) - $signed(16'(e0_cells));
 
   assign alpha_code = (adm_alpha == 3'd7) ? 3'd6 : adm_alpha;
   assign alpha_share = 17'((20'(shared_free) << alpha_code) >> 3);
@@ -189,7 +195,7 @@ module qm_enqueue (
   logic [13:0] e1_pkt_bytes;
   logic        e1_ecn;
   logic [31:0] e1_flow;
-  logic        e1_exhaust;
+  logic signed [15:0] e1_room_left;
   logic [16:0] e1_share;
   logic signed [14:0] e1_excess;
   logic [3:0]  e1_over_step;
@@ -213,7 +219,7 @@ module qm_enqueue (
     e1_pkt_bytes <= e0_pkt_bytes;
     e1_ecn <= e0_ecn;
     e1_flow <= e0_flow;
-    e1_exhaust <= e0_exhaust;
+    e1_room_left <= e0_room_left;
     e1_share <= e0_share;
     e1_excess <= e0_excess;
     e1_over_step <= e0_over_step;
@@ -223,11 +229,15 @@ module qm_enqueue (
 
   // compare every length the forwarding can give
   logic [3:0] over_threshold;
+  logic [3:0] exhausted;
+  logic [3:0] refused;
   logic [3:0] over_step;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       over_threshold[j] = 18'(e1_excess) + 18'(j) >= $signed({1'b0, e1_share});
+      exhausted[j] = e1_room_left < 0 && 18'(e1_excess) + 18'(j) > 18'(e1_room_left);
+      refused[j] = exhausted[j] || over_threshold[j];
     end
   end
 
@@ -237,16 +247,18 @@ module qm_enqueue (
   logic packet_admit;
   logic packet_mark;
   logic follow;
-  logic threshold_drop;
+  logic first_drop;
+  logic exhaust_drop;
   logic step_exceeded;
   logic first_admit;
   logic e1_admit;
   logic e1_mark;
 
   assign follow = e1_next_match && e2_admit;
-  assign threshold_drop = follow ? over_threshold[e1_ahead + 2'd1] : over_threshold[e1_ahead];
+  assign first_drop = follow ? refused[e1_ahead + 2'd1] : refused[e1_ahead];
+  assign exhaust_drop = follow ? exhausted[e1_ahead + 2'd1] : exhausted[e1_ahead];
   assign step_exceeded = follow ? over_step[e1_ahead + 2'd1] : over_step[e1_ahead];
-  assign first_admit = !e1_exhaust && !threshold_drop;
+  assign first_admit = !first_drop;
   assign e1_admit = e1_first ? first_admit : (packet_admit && !e1_orphan);
   assign e1_mark = e1_first ? (first_admit && e1_ecn && step_exceeded) : packet_mark;
 
@@ -288,7 +300,7 @@ module qm_enqueue (
     e2_bytes <= e1_bytes;
     e2_pkt_bytes <= e1_pkt_bytes;
     e2_mark <= e1_mark;
-    e2_reason <= e1_exhaust;
+    e2_reason <= exhaust_drop;
   end
 
   // check the flow cache and the mirror pool

@@ -180,34 +180,93 @@ module qm_free_list (
   logic [3:0][7:0]   bank_error_row;
   logic [3:0]        bank_loaded;
 
-  // choose a bank with a pointer ready, away from busy link write queues
-  logic [15:0] lfsr;
-  logic [3:0]  candidates;
-  logic [1:0]  chosen;
+  // rank the banks for the allocator a cycle ahead
+  // A bank is balanced when it holds at least the largest count less eight. Balance and the
+  // turn from the LFSR's start bank are compared from registers a cycle early, so that only
+  // the write queue flags and the ready flags are left for the choice in its cycle.
+  localparam logic [15:0] LFSR_SEED = 16'hace1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lfsr <= 16'hace1;
-    end else begin
-      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+  function automatic logic [3:0][3:0] turn_order(input logic [1:0] start);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        turn_order[b][j] = 2'(2'(b) - start) < 2'(2'(j) - start);
+      end
     end
-  end
+  endfunction
+
+  logic [3:0][11:0] bank_held;
+  logic [3:0]       balanced;
+  logic [15:0]      lfsr;
+  logic [15:0]      lfsr_next;
+  logic [3:0][3:0]  balance_wins;
+  logic [3:0][3:0]  balance_ties;
+  logic [3:0][3:0]  turn_first;
+  logic [3:0][3:0]  bank_beats;
 
   always_comb begin
-    candidates = bank_ready & ~link_queue_busy;
-    if (candidates == '0) begin
-      candidates = bank_ready;
-    end
-    chosen = lfsr[1:0];
-    for (int i = BANKS - 1; i >= 0; i--) begin
-      if (candidates[2'(lfsr[1:0] + 2'(i))]) begin
-        chosen = 2'(lfsr[1:0] + 2'(i));
+    for (int b = 0; b < BANKS; b++) begin
+      balanced[b] = 1'b1;
+      for (int j = 0; j < BANKS; j++) begin
+        if (13'(bank_held[b]) + 13'd8 < 13'(bank_held[j])) begin
+          balanced[b] = 1'b0;
+        end
       end
     end
   end
 
+  assign lfsr_next = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lfsr <= LFSR_SEED;
+      balance_wins <= '0;
+      balance_ties <= '1;
+      turn_first <= turn_order(LFSR_SEED[1:0]);
+    end else begin
+      lfsr <= lfsr_next;
+      turn_first <= turn_order(lfsr_next[1:0]);
+      for (int b = 0; b < BANKS; b++) begin
+        for (int j = 0; j < BANKS; j++) begin
+          balance_wins[b][j] <= balanced[b] && !balanced[j];
+          balance_ties[b][j] <= balanced[b] == balanced[j];
+        end
+      end
+    end
+  end
+
+  // order the banks by balance, then by write queue, then by turn
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        bank_beats[b][j] = balance_wins[b][j]
+                        || (balance_ties[b][j] && !link_queue_busy[b] && link_queue_busy[j])
+                        || (balance_ties[b][j] && link_queue_busy[b] == link_queue_busy[j] && turn_first[b][j]);
+      end
+    end
+  end
+
+  // choose the first ready bank in that order
+  logic [3:0] chosen_bank;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      chosen_bank[b] = bank_ready[b];
+      for (int j = 0; j < BANKS; j++) begin
+        if (j != b && bank_ready[j] && !bank_beats[b][j]) begin
+          chosen_bank[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    alloc_ptr = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      alloc_ptr = alloc_ptr | ({13{chosen_bank[b]}} & {2'(b), bank_row[b]});
+    end
+  end
+
   assign alloc_ready = |bank_ready;
-  assign alloc_ptr = {chosen, bank_row[chosen]};
 
   for (genvar b = 0; b < BANKS; b++) begin : u_free_bank
     logic [3:0]         push_count;
@@ -282,7 +341,7 @@ module qm_free_list (
     assign bank_ready[b] = slot0_count != '0 || (direct && push_count != '0);
     assign bank_row[b] = (slot0_count != '0) ? top_row(slot0_row, slot0_count) : top_row(push_row, push_count);
 
-    assign pop = alloc_take && bank_ready[b] && chosen == 2'(b);
+    assign pop = alloc_take && chosen_bank[b];
     assign pop_slot = pop && slot0_count != '0;
     assign pop_push = pop && slot0_count == '0;
 
@@ -491,6 +550,7 @@ module qm_free_list (
     end
 
     assign bank_loaded[b] = slot1_valid;
+    assign bank_held[b] = held;
   end
 
   // count allocatable pointers, the spare one held by the allocator included

@@ -13,7 +13,7 @@ module qm_queue_state #(
   output logic [13:0] adm_reserve,
   output logic [13:0] adm_ecn_threshold,
   output logic [2:0]  adm_alpha,
-  output logic [19:0] reserve_sum,
+  output logic [19:0] unfilled_reserves,
 
   // append
   input  logic        app_valid,
@@ -59,7 +59,7 @@ module qm_queue_state #(
 );
 
   localparam logic [30:0] SETTINGS_RESET = {3'd3, 14'd256, 14'd16};
-  localparam logic [19:0] RESERVE_SUM_RESET = 20'(QUEUES * 16);
+  localparam logic [19:0] UNFILLED_RESET = 20'(QUEUES * 16);
 
   // A cell is held as {ce, last, first, bytes, pointer}, the layout of the
   // data part of a link word.
@@ -80,32 +80,37 @@ module qm_queue_state #(
   logic [63:0] write_select;
   logic [63:0] deq_select;
   logic [63:0] app_select;
+  logic [63:0] fix_select;
 
   assign adm_select = decode(adm_queue);
   assign cfg_select = decode(cfg_queue_rindex);
   assign write_select = decode(cfg_queue_index);
   assign deq_select = decode(deq_req_queue);
   assign app_select = decode(app_queue);
+  assign fix_select = decode(fix_queue);
 
   // read settings and lengths
   logic [44:0] adm_row;
   logic [44:0] cfg_row;
-  logic [13:0] cfg_write_old;
+  logic [27:0] write_row;
   logic [38:0] deq_row;
   logic [26:0] app_row;
+  logic [13:0] fix_length;
 
   always_comb begin
     adm_row = '0;
     cfg_row = '0;
-    cfg_write_old = '0;
+    write_row = '0;
     deq_row = '0;
     app_row = '0;
+    fix_length = '0;
     for (int q = 0; q < QUEUES; q++) begin
       adm_row = adm_row | ({45{adm_select[q]}} & {settings[q], length[q]});
       cfg_row = cfg_row | ({45{cfg_select[q]}} & {settings[q], length[q]});
-      cfg_write_old = cfg_write_old | ({14{write_select[q]}} & settings[q][13:0]);
+      write_row = write_row | ({28{write_select[q]}} & {settings[q][13:0], length[q]});
       deq_row = deq_row | ({39{deq_select[q]}} & {head_cell[q], length[q]});
       app_row = app_row | ({27{app_select[q]}} & {tail_ptr[q], length[q]});
+      fix_length = fix_length | ({14{fix_select[q]}} & length[q]);
     end
   end
 
@@ -346,33 +351,106 @@ module qm_queue_state #(
     end
   end
 
-  // follow the reserve sum
-  // The old reserve is registered in the write cycle and the difference a cycle later,
-  // so the sum follows a write three edges later.
-  logic               reserve_write;
-  logic               reserve_change;
-  logic [13:0]        reserve_new;
-  logic [13:0]        reserve_old;
-  logic signed [14:0] reserve_delta;
+  // follow the unfilled reserves, the sum of max(0, reserve - length)
+  // The changes of a cycle are counted in a fixed order, so that several on one queue add up
+  // exactly: the settings write against the old length, then the flush, the append and the
+  // dequeue against the new reserve, which the settings registers hold when the reserves are
+  // read a cycle later. An append and a dequeue on one queue leave its length as it was.
+  logic        write_valid;
+  logic [13:0] write_reserve_new;
+  logic [13:0] write_reserve_old;
+  logic [13:0] write_length;
+  logic        flush_valid;
+  logic [5:0]  flush_queue;
+  logic [13:0] flush_length;
+  logic        append_valid;
+  logic [5:0]  append_queue;
+  logic [13:0] append_length;
+  logic        dequeue_valid;
+  logic [5:0]  dequeue_queue;
+  logic [13:0] dequeue_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserve_write <= 1'b0;
-      reserve_change <= 1'b0;
-      reserve_sum <= RESERVE_SUM_RESET;
+      write_valid <= 1'b0;
+      flush_valid <= 1'b0;
+      append_valid <= 1'b0;
+      dequeue_valid <= 1'b0;
     end else begin
-      reserve_write <= cfg_queue_we & (32'(cfg_queue_index) < QUEUES);
-      reserve_change <= reserve_write;
-      if (reserve_change) begin
-        reserve_sum <= reserve_sum + 20'($signed(reserve_delta));
-      end
+      write_valid <= cfg_queue_we & (32'(cfg_queue_index) < QUEUES);
+      flush_valid <= fix_flush;
+      append_valid <= app_valid & ~app_with_deq;
+      dequeue_valid <= deq_take & ~(app_valid & app_with_deq);
     end
   end
 
   always_ff @(posedge clk) begin
-    reserve_new <= cfg_queue_wdata[13:0];
-    reserve_old <= cfg_write_old;
-    reserve_delta <= $signed({1'b0, reserve_new}) - $signed({1'b0, reserve_old});
+    write_reserve_new <= cfg_queue_wdata[13:0];
+    write_reserve_old <= write_row[27:14];
+    write_length <= write_row[13:0];
+    flush_queue <= fix_queue;
+    flush_length <= fix_length;
+    append_queue <= app_queue;
+    append_length <= app_length_base;
+    dequeue_queue <= deq_queue;
+    dequeue_length <= deq_length;
+  end
+
+  // read the reserves in force after the write
+  logic [63:0] flush_select;
+  logic [63:0] append_select;
+  logic [63:0] dequeue_select;
+  logic [13:0] flush_reserve;
+  logic [13:0] append_reserve;
+  logic [13:0] dequeue_reserve;
+
+  assign flush_select = decode(flush_queue);
+  assign append_select = decode(append_queue);
+  assign dequeue_select = decode(dequeue_queue);
+
+  always_comb begin
+    flush_reserve = '0;
+    append_reserve = '0;
+    dequeue_reserve = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      flush_reserve = flush_reserve | ({14{flush_select[q]}} & settings[q][13:0]);
+      append_reserve = append_reserve | ({14{append_select[q]}} & settings[q][13:0]);
+      dequeue_reserve = dequeue_reserve | ({14{dequeue_select[q]}} & settings[q][13:0]);
+    end
+  end
+
+  // register each change's part of the sum
+  logic [13:0]        unfilled_old;
+  logic [13:0]        unfilled_new;
+  logic signed [14:0] write_change;
+  logic [13:0]        flush_gain;
+  logic               append_loss;
+  logic               dequeue_gain;
+
+  assign unfilled_old = (write_reserve_old > write_length) ? write_reserve_old - write_length : 14'd0;
+  assign unfilled_new = (write_reserve_new > write_length) ? write_reserve_new - write_length : 14'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_change <= '0;
+      flush_gain <= '0;
+      append_loss <= 1'b0;
+      dequeue_gain <= 1'b0;
+    end else begin
+      write_change <= write_valid ? $signed({1'b0, unfilled_new}) - $signed({1'b0, unfilled_old}) : 15'sd0;
+      flush_gain <= ~flush_valid ? 14'd0 : (flush_reserve < flush_length) ? flush_reserve : flush_length;
+      append_loss <= append_valid & (append_length < append_reserve);
+      dequeue_gain <= dequeue_valid & (dequeue_length <= dequeue_reserve);
+    end
+  end
+
+  // add the parts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unfilled_reserves <= UNFILLED_RESET;
+    end else begin
+      unfilled_reserves <= unfilled_reserves + 20'(write_change) + 20'(flush_gain) + 20'(dequeue_gain) - 20'(append_loss);
+    end
   end
 
 endmodule

@@ -9,6 +9,7 @@ module qm_reset_sync (
 
   logic first_n;
   logic second;
+  logic settled;
   logic functional;
 
   // The first flop is preset (QN = 1) and loads 0 after release. The second
@@ -29,6 +30,15 @@ module qm_reset_sync (
     .QN     (second)
   );
 
+  // Pass the pair through two plain flops, so that the reset asserts on an
+  // edge as well. The pair clears as soon as the pin falls, so the first
+  // plain flop can go metastable and the second gives it a cycle to settle.
+  qm_sync #(.WIDTH(1)) u_settle (
+    .clk (clk),
+    .d   (second),
+    .q   (settled)
+  );
+
   // Build the scan bypass from kit cells. Synthesis would otherwise merge the
   // select into the reset logic behind it, and case analysis on scan_mode could
   // then no longer cut the pin's path in functional timing.
@@ -39,7 +49,7 @@ module qm_reset_sync (
 
   AO22x1_ASAP7_75t_R u_bypass (
     .A1 (functional),
-    .A2 (second),
+    .A2 (settled),
     .B1 (scan_mode),
     .B2 (rst_in_n),
     .Y  (rst_out_n)

@@ -5,8 +5,10 @@ module qm_ring_node (
   input  logic        ring_rst_n,
 
   input  logic        ring_in_valid,
+  input  logic        ring_in_header,
   input  logic [31:0] ring_in_data,
   output logic        ring_out_valid,
+  output logic        ring_out_header,
   output logic [31:0] ring_out_data,
 
   // requests to the crossing
@@ -35,6 +37,7 @@ module qm_ring_node (
   logic [1:0]  frame_left;
   logic        frame_taken;
   logic        in_header;
+  logic        in_data;
   logic [3:0]  in_kind;
   logic [4:0]  in_hops;
   logic        in_request;
@@ -47,10 +50,13 @@ module qm_ring_node (
 
   // delay line
   logic        a_valid;
+  logic        a_header;
   logic [31:0] a_data;
   logic        b_valid;
+  logic        b_header;
   logic [31:0] b_data;
   logic        c_valid;
+  logic        c_header;
   logic [31:0] c_data;
 
   // request capture
@@ -80,13 +86,14 @@ module qm_ring_node (
   logic [3:0]  status_kind;
 
   // classify the incoming word
-  assign in_header = frame_left == 2'd0;
+  assign in_header = ring_in_valid && ring_in_header;
+  assign in_data = ring_in_valid && !ring_in_header && frame_left != 2'd0;
   assign in_kind = ring_in_data[31:28];
   assign in_hops = ring_in_data[27:23];
   assign in_request = in_kind == KIND_WRITE || in_kind == KIND_READ;
 
-  assign take_header = ring_in_valid && in_header && in_request && in_hops == 5'd0;
-  assign take_data = ring_in_valid && !in_header && frame_taken;
+  assign take_header = in_header && in_request && in_hops == 5'd0;
+  assign take_data = in_data && frame_taken;
   assign take = take_header || take_data;
   assign in_idle = !ring_in_valid || take;
 
@@ -106,7 +113,8 @@ module qm_ring_node (
     end
   end
 
-  // An idle slot ends a frame, so a cut frame cannot shift the framing.
+  // A header or an idle slot ends the open frame, so a write that lost its
+  // data word is dropped. Data words outside a frame only pass through.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n || !ring_in_valid) begin
       frame_left <= '0;
@@ -114,7 +122,7 @@ module qm_ring_node (
     end else if (in_header) begin
       frame_left <= in_length;
       frame_taken <= take_header;
-    end else begin
+    end else if (in_data) begin
       frame_left <= frame_left - 2'd1;
     end
   end
@@ -123,13 +131,17 @@ module qm_ring_node (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       a_valid <= 1'b0;
+      a_header <= 1'b0;
       a_data <= '0;
       b_valid <= 1'b0;
+      b_header <= 1'b0;
       b_data <= '0;
     end else begin
       a_valid <= ring_in_valid && !take;
+      a_header <= in_header && !take;
       a_data <= in_forward;
       b_valid <= a_valid;
+      b_header <= a_header;
       b_data <= a_data;
     end
   end
@@ -238,20 +250,25 @@ module qm_ring_node (
     if (!ring_rst_n) begin
       emit_left <= '0;
       c_valid <= 1'b0;
+      c_header <= 1'b0;
       c_data <= '0;
     end else if (emit_left != 2'd0) begin
       emit_left <= emit_left - 2'd1;
       c_valid <= 1'b1;
+      c_header <= 1'b0;
       c_data <= emit_next;
     end else if (answer_start) begin
       emit_left <= (answer_kind == KIND_READ_DATA) ? 2'd2 : 2'd0;
       c_valid <= 1'b1;
+      c_header <= 1'b1;
       c_data <= {answer_kind, 5'd0, owed_tag, 4'd0, owed_addr};
     end else if (busy_start) begin
       c_valid <= 1'b1;
+      c_header <= 1'b1;
       c_data <= {KIND_BUSY, 5'd0, busy_tag, 4'd0, busy_addr};
     end else begin
       c_valid <= b_valid;
+      c_header <= b_header;
       c_data <= b_data;
     end
   end
@@ -261,9 +278,11 @@ module qm_ring_node (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
+      ring_out_header <= 1'b0;
       ring_out_data <= '0;
     end else begin
       ring_out_valid <= c_valid;
+      ring_out_header <= c_header;
       ring_out_data <= c_data;
     end
   end

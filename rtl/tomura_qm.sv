@@ -62,8 +62,10 @@ module tomura_qm #(
 
   // configuration ring
   input  logic                    ring_in_valid,
+  input  logic                    ring_in_header,
   input  logic [31:0]             ring_in_data,
   output logic                    ring_out_valid,
+  output logic                    ring_out_header,
   output logic [31:0]             ring_out_data
 );
 
@@ -102,7 +104,7 @@ module tomura_qm #(
   logic [13:0] adm_reserve;
   logic [13:0] adm_ecn_threshold;
   logic [2:0]  adm_alpha;
-  logic [19:0] reserve_sum;
+  logic [19:0] unfilled_reserves;
   logic        app_valid;
   logic [5:0]  app_queue;
   logic [12:0] app_ptr;
@@ -234,7 +236,7 @@ module tomura_qm #(
     .adm_reserve       (adm_reserve),
     .adm_ecn_threshold (adm_ecn_threshold),
     .adm_alpha         (adm_alpha),
-    .reserve_sum       (reserve_sum),
+    .unfilled_reserves (unfilled_reserves),
     .app_valid         (app_valid),
     .app_queue         (app_queue),
     .app_ptr           (app_ptr),
@@ -299,7 +301,7 @@ module tomura_qm #(
     .adm_reserve        (adm_reserve),
     .adm_ecn_threshold  (adm_ecn_threshold),
     .adm_alpha          (adm_alpha),
-    .reserve_sum        (reserve_sum),
+    .unfilled_reserves  (unfilled_reserves),
     .app_valid          (app_valid),
     .app_queue          (app_queue),
     .app_ptr            (app_ptr),
@@ -437,6 +439,7 @@ module tomura_qm #(
     .free_inject_done   (free_inject_done),
     .init_done          (core_ready),
     .free_count         (free_count),
+    .unfilled_reserves  (unfilled_reserves),
     .link_err_single    (link_err_single),
     .link_err_double    (link_err_double),
     .link_err_bank      (link_err_bank),
@@ -476,8 +479,10 @@ module tomura_qm #(
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_domain_rst_n),
     .ring_in_valid   (ring_in_valid),
+    .ring_in_header  (ring_in_header),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid_q),
+    .ring_out_header (ring_out_header),
     .ring_out_data   (ring_out_data),
     .node_req_valid  (node_req_valid),
     .node_req_write  (node_req_write),

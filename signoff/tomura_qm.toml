@@ -46,11 +46,11 @@ reason = "in scan mode each synchronized reset follows its pin through the bypas
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each asserted at once and released through its own two-flop synchronizer"
+reason = "asynchronous reset pins, each caught by an asynchronously cleared pair and synchronized to its clock in both directions by two more flops"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_cdc.request_toggle", "u_ring_cdc.ack_toggle", "u_ring_cdc.core_ready", "u_ring_reset.u_second"]
+from = ["u_ring_cdc.request_toggle", "u_ring_cdc.ack_toggle", "u_ring_cdc.core_ready", "u_ring_reset.u_settle.g_bit[0].u_second"]
 reason = "request and acknowledge toggles of the ring handshake, the core's ready level and the ring reset, each through a two-flop synchronizer"
 
 [[crossing]]

@@ -53,8 +53,10 @@ module tb;
   wire         drop_reason;
   wire  [63:0] qstat_nonempty;
   logic        ring_in_valid = 0;
+  logic        ring_in_header = 0;
   logic [31:0] ring_in_data = '0;
   wire         ring_out_valid;
+  wire         ring_out_header;
   wire  [31:0] ring_out_data;
 
   tomura_qm dut (.*);

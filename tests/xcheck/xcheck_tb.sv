@@ -51,8 +51,10 @@ module tb;
   wire         drop_reason;
   wire  [63:0] qstat_nonempty;
   logic        ring_in_valid = 'x;
+  logic        ring_in_header = 'x;
   logic [31:0] ring_in_data = 'x;
   wire         ring_out_valid;
+  wire         ring_out_header;
   wire  [31:0] ring_out_data;
 
   tomura_qm dut (.*);
