@@ -27,7 +27,7 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE all synth floorplan place cts global-route route finish clock-report signoff report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
+.PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets views views-900 view-corner clock-report signoff signoff-900 report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
 
 all: place
 
@@ -75,17 +75,56 @@ $(FLOW)/10_grt.odb: $(call stamps,flow/global_route.tcl $(PLACE_LOAD) $(FLOW)/9_
 global-route: $(FLOW)/10_grt.odb
 
 # Detailed routing, fill and timing on extracted wires
-$(FLOW)/11_route.odb: $(call stamps,flow/route.tcl $(PLACE_LOAD) $(FLOW)/10_grt.odb)
+$(FLOW)/11_route.odb: $(call stamps,flow/route.tcl flow/eco.tcl $(PLACE_LOAD) $(FLOW)/10_grt.odb)
 	$(call run_layout,flow/route.tcl,$(LOGS)/11_route.log)
 route: $(FLOW)/11_route.odb
 
+# Slew and load repair on the extracted wires of the routed block
+$(FLOW)/12_repair.odb: $(call stamps,flow/route_repair.tcl flow/eco.tcl $(PLACE_LOAD) $(FLOW)/11_route.odb)
+	$(call run_layout,flow/route_repair.tcl,$(LOGS)/12_repair.log)
+	grep -h "^Repair:" $(LOGS)/12_repair.log
+repair: $(FLOW)/12_repair.odb
+
 # Final database, netlist and GDS
 FINAL := $(BUILD)/final
-$(FINAL)/$(TOP).gds: $(call stamps,flow/finish.tcl scripts/merge_gds.py $(PLACE_LOAD) $(FLOW)/11_route.odb)
+$(FINAL)/$(TOP).gds: $(call stamps,flow/finish.tcl scripts/merge_gds.py $(PLACE_LOAD) $(FLOW)/12_repair.odb)
 	$(call run_layout,flow/finish.tcl,$(LOGS)/12_finish.log)
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(FINAL)/$(TOP).def -rd gds_file=$@ > $(LOGS)/12_gds.log 2>&1 || { tail -20 $(LOGS)/12_gds.log; exit 1; }
 	tail -1 $(LOGS)/12_gds.log
 finish: $(FINAL)/$(TOP).gds
+
+# Stepping: a timing round on the signed-off base layout, at 1,111 ps
+ECO := $(BUILD)/eco900
+$(FINAL)/$(TOP).odb: $(FINAL)/$(TOP).gds ;
+$(ECO)/$(TOP).gds: $(call stamps,eco/round1.tcl flow/eco.tcl scripts/merge_gds.py $(PLACE_LOAD) $(FINAL)/$(TOP).odb)
+	$(call run_layout,eco/round1.tcl,$(LOGS)/13_eco900.log)
+	grep -h "^Before:\|^ECO round\|^After:" $(LOGS)/13_eco900.log
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO)/$(TOP).def -rd gds_file=$@ > $(LOGS)/13_gds.log 2>&1 || { tail -20 $(LOGS)/13_gds.log; exit 1; }
+	tail -1 $(LOGS)/13_gds.log
+eco: $(ECO)/$(TOP).gds
+
+# Equivalence of the stepping's netlist with the frozen base netlist, and its targets
+eco-equiv: $(ECO)/$(TOP).gds
+	$(call run_equivalence,$(ECO)/$(TOP).v,$(FINAL)/$(TOP).v,eco900/equiv)
+eco-targets: export REPORT_DB := $(ECO)/$(TOP).odb
+eco-targets: export REPORT_CLK_PERIOD := 1111
+eco-targets: $(ECO)/$(TOP).gds
+	$(call run_layout,scripts/report_place.tcl,$(ECO)/report.txt)
+	python3 scripts/check_targets.py $(ECO)/report.txt
+
+# Hand-off views of both revisions: GDS, LEF, Liberty for each corner (each in a session of its
+# own), netlist, SPEF and SDC
+VIEW_CORNERS := SS TT FF
+export VIEW_DB VIEW_DIR VIEW_CORNER VIEW_CLK_PERIOD
+write_views = $(foreach corner,$(VIEW_CORNERS),$(MAKE) view-corner VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_CORNER=$(corner) $(3) &&) \
+    cp $(4) $(2)/$(TOP).gds && ls $(2)
+views: $(FINAL)/$(TOP).gds
+	$(call write_views,$(FINAL)/$(TOP).odb,$(BUILD)/views,,$(FINAL)/$(TOP).gds)
+views-900: $(ECO)/$(TOP).gds
+	$(call write_views,$(ECO)/$(TOP).odb,$(BUILD)/views900,VIEW_CLK_PERIOD=1111,$(ECO)/$(TOP).gds)
+view-corner:
+	$(call run_layout,flow/views.tcl,$(VIEW_DIR)/views_$(VIEW_CORNER).log)
+	tail -1 $(VIEW_DIR)/views_$(VIEW_CORNER).log
 
 # Clock skew and insertion delay at the port registers
 clock-report: $(FLOW)/9_cts.odb
@@ -94,9 +133,15 @@ clock-report: $(FLOW)/9_cts.odb
 
 # Whole sign-off of the routed block, after the project's own checks. The run
 # writes to its own folder, which it empties first.
+# The stepping's sign-off follows even when the base fails, so that both verdicts are on record.
 signoff: $(FINAL)/$(TOP).gds
 	$(MAKE) report clock-report targets scan-check xcheck
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP); base=$$?; \
+	    $(MAKE) signoff-900; stepping=$$?; exit $$((base || stepping))
+
+signoff-900: $(ECO)/$(TOP).gds
+	$(MAKE) eco-equiv eco-targets
+	signoff run signoff/$(TOP)_900.toml --out $(BUILD)/signoff/$(TOP)_900
 
 # Placement report and picture
 report: $(PLACED_DEF)

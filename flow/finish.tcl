@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-read_db $build_dir/flow/11_route.odb
+read_db $build_dir/flow/12_repair.odb
 
 # Fill any row gap that routing left, and join every supply pin
 filler_placement $filler_cells

@@ -1,6 +1,7 @@
 # Tomura-QM detailed routing
 
 source flow/settings.tcl
+source flow/eco.tcl
 set input_db $build_dir/flow/10_grt.odb
 set corners {SS FF}
 source flow/load.tcl
@@ -29,17 +30,6 @@ if {$antennas > 0} {
 file mkdir $build_dir/route
 detailed_route -output_drc $build_dir/route/drc.rpt \
     -bottom_routing_layer M1 -top_routing_layer $top_signal_layer -verbose 1
-proc drc_markers {report} {
-    set markers 0
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr markers
-        }
-    }
-    close $file
-    return $markers
-}
 if {[drc_markers $build_dir/route/drc.rpt] > 0} {
     detailed_route -output_drc $build_dir/route/drc.rpt \
         -bottom_routing_layer M1 -top_routing_layer $top_signal_layer -verbose 1 -droute_end_iter 16
@@ -58,11 +48,7 @@ write_db $build_dir/route/routed.odb
 write_def $build_dir/route/$top.def
 
 # Time the extracted wires at each corner
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/route/$top.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/route/$top.spef
-}
+extract_corners $build_dir/route/$top.spef $corners
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

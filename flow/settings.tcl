@@ -57,9 +57,16 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set layer_adjustment 0.25
 set route_entry_slack -25
+set routed_slew_margin 5
+set routed_cap_margin 5
 set rc_rules $platform/rcx_patterns.rules
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Scan
 set clk_chains 8
 set ring_chains 1
+
+# Stepping
+set stepping_period 1111
+set eco_setup_margin 5
+set eco_hold_margin -0.5

@@ -2,6 +2,9 @@
 
 source flow/settings.tcl
 set input_db $build_dir/flow/8_place.odb
+if {[info exists ::env(REPORT_DB)]} {
+    set input_db $::env(REPORT_DB)
+}
 
 # Time another mode, or another core period such as the stepping's 1,111 ps, when asked
 if {[info exists ::env(REPORT_MODE)] && $::env(REPORT_MODE) ne "func"} {

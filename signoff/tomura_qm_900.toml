@@ -1,0 +1,74 @@
+include = "signoff/tomura_qm.limits.toml"
+name = "tomura_qm_900"
+design = "design_900.json"
+
+[files]
+synth = "build/synth/tomura_qm.v"
+def = "build/eco900/tomura_qm.def"
+gds = "build/eco900/tomura_qm.gds"
+
+[frozen]
+start = "build/final/tomura_qm.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the stepping may only resize cells, swap thresholds and add buffers on the signed-off base layout"
+
+[[goal]]
+figure = "period_clk_ns"
+max = 1.111
+
+[[goal]]
+figure = "eco_cell_share"
+value = "(cells_added + cells_moved) / placed_cells"
+max = 0.03
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tomura_qm.sdc"]
+vars = { clk_period = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tomura_qm_shift.sdc"]
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode each synchronized reset follows its pin through the bypass cell, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each caught by an asynchronously cleared pair and synchronized to its clock in both directions by two more flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.request_toggle", "u_ring_cdc.ack_toggle", "u_ring_cdc.core_ready", "u_ring_reset.u_settle.g_bit[0].u_second"]
+reason = "request and acknowledge toggles of the ring handshake, the core's ready level and the ring reset, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.hold_write", "u_ring_cdc.hold_addr", "u_ring_cdc.hold_data", "u_ring_cdc.request_tag", "u_ring_cdc.ack_tag", "u_ring_cdc.ack_status", "u_ring_cdc.ack_data"]
+reason = "request and completion words held stable from before their toggle changes until the other side has taken them"
