@@ -209,6 +209,18 @@ def test_cells_of_dropped_packet_are_discarded():
     assert model.enqueue(302, 1, 0, 1, 44) == (True, 0, None)
 
 
+def test_rest_of_packet_cut_by_core_reset_is_discarded():
+    model = qm.Slice()
+    for cell in range(3):
+        assert not model.enqueue(10 + cell, 4, cell == 0, 0, 256, 1536)[0]
+    model.core_reset()
+    for cell in range(3, 6):
+        assert model.enqueue(400 + cell, 4, 0, cell == 5, 256) == (True, 0, None)
+    assert model.read(0x0084)[1] == 0
+    discard, _, _ = model.enqueue(410, 4, 1, 1, 64, 64)
+    assert not discard
+
+
 # Queues
 
 def test_visibility_four_edges_after_descriptor():

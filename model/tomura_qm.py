@@ -258,6 +258,10 @@ class Slice:
         self.last_report_edge = None
         self.next_bank = 0
 
+    def core_reset(self):
+        """Return to the reset state, outside any packet."""
+        self.__init__()
+
     # registers
     def unfilled(self):
         return sum(max(0, unpack_settings(word)[0] - length)
