@@ -80,7 +80,10 @@ Sizing parameter
 6 bits in both cases, port times ``CLASSES`` plus class. The first synthesis
 is run with both values. ``CLASSES`` stays 8 unless the 64-queue count lies
 above 50,000 cells and farther from 50,000 than the 48-queue count. The choice
-is settled before the south pin order is written.
+is settled before the south pin order is written. The first synthesis kept
+64 queues. The fixes of the second design review have since raised the count
+to about 56,000 cells, and the planned size follows it, with ``CLASSES`` left
+at 8.
 
 Memories
 --------
