@@ -13,14 +13,27 @@ if {[info exists ::env(REPORT_MODE)] && $::env(REPORT_MODE) ne "func"} {
 if {[info exists ::env(REPORT_CLK_PERIOD)]} {
     set clk_period $::env(REPORT_CLK_PERIOD)
 }
+if {[info exists ::env(REPORT_DB)]} {
+    set ::clock_tree_built 1
+}
 source flow/load.tcl
-estimate_parasitics -placement
+
+# Time a routed database on its clock tree and extracted wires, a placed one on ideal clocks and estimates
+if {[info exists ::env(REPORT_DB)]} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $rc_rules
+    set spef_file [file rootname $input_db].spef
+    write_spef $spef_file
+    read_spef $spef_file
+} else {
+    estimate_parasitics -placement
+}
 puts "Constraints: $sdc_file, clk period [get_property [get_clocks clk] period] ps"
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Utilization as cell and macro area over the core
+# Utilization as cell and macro area over the core. Filler cells of a routed block count as free area.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -32,6 +45,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    if {[lsearch -exact $filler_cells [$master getName]] >= 0} continue
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* [$master getName]]} continue
     incr cells
