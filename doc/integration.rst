@@ -40,11 +40,13 @@ must be balanced to the insertion delay that the Liberty view gives for
 Resets
 ------
 
-Each reset takes effect as soon as its pin falls, and the block releases it
-on the second edge of the domain's clock after the pin rises. The clock of a
-domain must run while its reset is low, because the flops behind the
-synchronizer reset on its edges. In scan mode each synchronized reset follows
-its pin.
+Each reset pin is synchronized to its own clock in both directions. The
+reset takes effect at the second or third edge of the domain's clock after the
+pin falls and ends at the fourth or fifth edge after it rises, and the pin
+must stay low across at least three edges. The clock of a domain must
+therefore run while its reset is low. Outputs change only just after an edge
+of their own clock, also when a pin falls in mid-cycle. In scan mode each
+synchronized reset follows its pin.
 
 .. list-table::
    :header-rows: 1
@@ -54,18 +56,21 @@ its pin.
      - What the block does
      - What the neighbours must do
    * - ``rst_n``
-     - All ready and valid outputs in ``clk`` are 0 from the asserting edge
-       until initialization ends. The queues are emptied, the pointers handed
+     - All ready and valid outputs in ``clk`` are 0 from the edge at which
+       the reset takes effect until initialization ends. The queues are emptied, the pointers handed
        out are void, and descriptors and requests in flight get no response.
        The ring keeps running, and requests for the slice are answered with
        not ready.
      - The buffer block and the mirror side discard every pointer that they
        hold across the reset and never release it. The buffer block starts
-       again with a first cell. The egress treats its outstanding requests as
+       again with a first cell. Cells that it sends before one, such as the
+       rest of a packet that the reset cut, are answered with
+       ``ptr_discard`` = 1. The egress treats its outstanding requests as
        void, and the scheduler sees all queues empty.
    * - ``ring_rst_n``
-     - ``ring_out_valid`` is 0 while the reset is low, and the ring node drops
-       what it holds. A ring operation waiting in the core is cancelled
+     - ``ring_out_valid`` is 0 while the reset is in effect, and the ring
+       node drops what it holds. A ring write that is under way takes effect
+       whole or not at all. A ring operation waiting in the core is cancelled
        without a response. Traffic on the other ports goes on.
      - Frames that reach the slice during the reset are lost. Reset the ring
        of all slices together, and let the controller send its next request
@@ -87,6 +92,11 @@ slices need no identity strap. Each slice lowers the count by one, and the
 slice that sees 0 takes the request. The hop field has five bits, so one
 ring reaches all 32 slices of the traffic manager.
 
+Each word travels with a header bit (``ring_in_header``,
+``ring_out_header``), which is 1 on the first word of a frame. Connect it
+with the data. A slice decodes only words that carry the bit, so a ring
+reset in mid-frame leaves the rest of the frame to pass as data.
+
 The controller must keep to two rules:
 
 * Behind every request it leaves a run of idle slots at least as long as the
@@ -94,6 +104,15 @@ The controller must keep to two rules:
   its response into the first such run.
 * It keeps at most one request outstanding per slice. A second request is
   answered with busy.
+
+Buffer writes
+-------------
+
+A cell's pointer reaches ``cell_`` at least 5 cycles after its ``ptr_``
+response, so the buffer block must have written the cell's data within those
+5 cycles. The report of a kept first cell comes on ``drop_`` in the same cycle
+as its ``ptr_`` response, and the mirror side must not read the cell sooner
+than 5 cycles after it either.
 
 Power
 -----
@@ -127,10 +146,11 @@ Ports                               Share of period    At 865 MHz  At 900 MHz
 Views
 -----
 
-The views below are delivered from the routed block, for the base revision
-and for the stepping. The outline, pins, macros and grid are frozen at the
-base revision's sign-off, so both revisions share one LEF. The layout flow
-stops at placement so far, so none of these views is built yet.
+The views below are written from the routed block by ``make views`` for the
+base revision and ``make views-900`` for the stepping, into ``build/views``
+and ``build/views900``. The outline, pins, macros and grid are frozen at the
+base revision's sign-off, so both revisions share one LEF. Each corner's
+Liberty view is written in a session of its own.
 
 =======  ==================================================================
 View     Contents
