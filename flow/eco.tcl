@@ -66,7 +66,8 @@ proc eco_close {fillers route_report} {
     }
     puts "ECO: $changed cells new or changed, [dict size $touched] nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $route_report -bottom_routing_layer M1 -top_routing_layer $::top_signal_layer -verbose 1
+    detailed_route -output_drc $route_report -bottom_routing_layer M1 -top_routing_layer $::top_signal_layer -verbose 1 \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
     filler_placement $fillers
     global_connect
     check_placement

@@ -26,13 +26,16 @@ if {$antennas > 0} {
 }
 
 # Route in detail and keep the violations that are left. A second call goes on from the
-# wires of the first and often opens the last few knots.
+# wires of the first and often opens the last few knots. Vias to M1 stay inside the pin: an
+# upright via landing across the end of a cell's level M1 stub breaks the deck's V0 width rule.
 file mkdir $build_dir/route
 detailed_route -output_drc $build_dir/route/drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_signal_layer -verbose 1
+    -bottom_routing_layer M1 -top_routing_layer $top_signal_layer -verbose 1 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 if {[drc_markers $build_dir/route/drc.rpt] > 0} {
     detailed_route -output_drc $build_dir/route/drc.rpt \
-        -bottom_routing_layer M1 -top_routing_layer $top_signal_layer -verbose 1 -droute_end_iter 16
+        -bottom_routing_layer M1 -top_routing_layer $top_signal_layer -verbose 1 -droute_end_iter 16 \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 }
 puts "Route: [drc_markers $build_dir/route/drc.rpt] DRC markers after detailed routing"
 

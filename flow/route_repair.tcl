@@ -18,9 +18,35 @@ report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Buffer and resize on the extracted wires, with a margin against the sign-off extraction
+# Buffer and resize on the extracted wires, with a margin against the sign-off extraction.
+# The scan_en tree is timed only in mode shift, where scan_en is free, so repair there too.
 eco_open
-repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+
+# Buffer any input that setup repair left driving a gate, so that every port meets a buffer
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND} || $name in {clk ring_clk}} continue
+    foreach iterm [[$term getNet] getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            regsub -all {[][]} $name _ base
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -buffer_name ${base}port_buffer \
+                -net_name ${base}buffered
+            puts "Port $name buffered again"
+            break
+        }
+    }
+}
+repair_design -case_ports -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+unset_case_analysis [get_ports scan_en]
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+report_check_types -max_slew -max_capacitance -violators
+repair_design -case_ports -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+unset clk_period ring_period
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+puts "Mode func again: clk period [get_property [get_clocks clk] period] ps"
 set changed [eco_close $filler_cells $build_dir/repair/drc.rpt]
 set markers [drc_markers $build_dir/repair/drc.rpt]
 puts "Repair: $changed cells, $markers DRC markers after routing"
