@@ -134,14 +134,15 @@ clock-report: $(FLOW)/9_cts.odb
 # Whole sign-off of the routed block, after the project's own checks. The run
 # writes to its own folder, which it empties first.
 # The stepping's sign-off follows even when the base fails, so that both verdicts are on record.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff: $(FINAL)/$(TOP).gds
 	$(MAKE) report clock-report targets scan-check xcheck
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP); base=$$?; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP); base=$$?; \
 	    $(MAKE) signoff-900; stepping=$$?; exit $$((base || stepping))
 
 signoff-900: $(ECO)/$(TOP).gds
 	$(MAKE) eco-equiv eco-targets
-	signoff run signoff/$(TOP)_900.toml --out $(BUILD)/signoff/$(TOP)_900
+	signoff run signoff/$(TOP)_900.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900
 
 # Placement report and picture
 report: $(PLACED_DEF)
