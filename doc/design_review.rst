@@ -139,7 +139,8 @@ table gives what changed and what covers it.
        synthesis settings alone move the count by half. The outline is bound
        separately, by a goal on die area from the 52% utilization, added at
        the RTL freeze.
-     - none yet. The die-area goal comes with the RTL freeze.
+     - the die-area goal (58,863 um2, the frozen outline) in the sign-off
+       configurations of both revisions
    * - R13
      - The locked ``clk`` period is 1.156 ns, so an ECO round still timed at
        1.156 ns, one that raises the SLVT share to 31%, or one that touches 4%
@@ -187,3 +188,81 @@ table gives what changed and what covers it.
      - A packet is marked only when its queue's length is above the
        threshold.
      - testbench run ``admission``
+
+A second review of the plan, again from the plan and the requirements alone,
+found six more cases. Each was turned into a directed test or assertion and
+run on the design of the time. Four were faults and were fixed in the RTL, the
+specification and the reference model. Two were already handled by the design,
+and only their rule was missing from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R18
+     - Seven ports are paused and their 56 queues fill at alpha 4. With a
+       uniform random bank choice the last free cells can lie in one or two
+       link banks. The eighth port then moves a cell in and out every cycle,
+       every head read and link write needs the same bank's single port, and
+       the rate can fall to about half.
+     - high
+     - The allocator ranks the banks by free count and picks among those
+       within 8 pointers of the fullest, preferring balance over an empty
+       write queue and the random draw last. It never skips the only bank
+       that holds pointers.
+     - testbench run ``bank_conflict`` (seven ports paused)
+   * - R19
+     - A cell appended in cycle 3 can become the head at once. Its pointer
+       might reach ``cell_`` in the same cycle as ``ptr_``, before the buffer
+       block has written its data.
+     - medium
+     - None in the design: a cell is linked into its queue only after its
+       ``ptr_`` response, so ``cell_`` follows ``ptr_`` by at least 5 cycles.
+       The specification now states that gap as the buffer block's and the
+       mirror side's write deadline.
+     - assertion in every testbench run
+   * - R20
+     - Large packets to empty queues pass the old exhaustion test while the
+       free pointers are what other queues' reserves and the mirror pool
+       still need. A later packet that fits its own queue's reserve, or a
+       mirror report, then finds no pointer.
+     - high
+     - The slice keeps the unfilled reserves *V*, and the free shared cells
+       are the free pointers less *V* and the pool's unused places. Only the
+       cells beyond the queue's remaining reserve must fit, with a margin of
+       8 for cells in flight and for the lag of *V*.
+     - testbench runs ``admission`` and ``exhaustion``, and the reference
+       model's tests
+   * - R21
+     - The reset synchronizers' asynchronously cleared flops gated the ready
+       and valid outputs directly, so a reset pin falling near an edge
+       changed outputs inside the neighbours' setup window. A ring reset
+       during a threshold write could leave some bits written.
+     - high
+     - Each cleared pair is followed by two plain flops in its own clock,
+       and only their output resets logic, gates ports and cancels
+       operations. The ring reset reaches the ``clk`` half of the crossing
+       the same way, so a write takes effect whole or not at all.
+     - testbench runs ``core_reset`` and ``ring_reset``, and the sign-off
+       crossing check
+   * - R22
+     - After a ring reset in mid-frame a node could decode a data word as a
+       header, take it off the ring and use the next header as write data.
+     - high
+     - Both ring ports carry a header bit. A node decodes only flagged
+       headers, a header abandons an open frame, and a data word outside a
+       frame is forwarded.
+     - testbench runs ``ring`` and ``ring_reset``
+   * - R23
+     - A core reset in mid-packet leaves the upstream block holding the rest
+       of the packet, which then arrives with ``enq_first`` = 0.
+     - medium
+     - None in the design: the packet state resets to outside a packet, so
+       those cells are discarded. The specification and the reference model
+       now say so.
+     - testbench run ``core_reset``
