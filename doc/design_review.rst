@@ -151,7 +151,9 @@ table gives what changed and what covers it.
        frozen check's added and moved cells). The project's scripts measure
        the SLVT share of both revisions and the instances each round touched,
        and a miss stands as a pending row.
-     - none yet. The 900 MHz configuration comes with the stepping.
+     - the stepping's sign-off configuration (``tomura_qm_900``, func at
+       1,111 ps), ``make eco-targets`` for the SLVT share, and the round's
+       ``changes.csv`` for the cells it touched
    * - R14
      - Two free-list banks stacked are 168 um tall, against 166.6 um for a
        link bank and a core of about 182 um. That leaves about 12 um below
