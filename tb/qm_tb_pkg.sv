@@ -5,8 +5,10 @@ package qm_tb_pkg;
   timeprecision 1ps;
 
   localparam int POINTERS = 8192;
-  localparam int PIPELINE_MARGIN = 4;
+  localparam int PIPELINE_MARGIN = 8;
   localparam int FREE_LAG = 4;
+  localparam int UNFILLED_LAG = 8;
+  localparam int UNFILLED_RESET = 1024;
   localparam int PTR_LATENCY = 5;
   localparam int CELL_LATENCY = 6;
   localparam int VISIBLE_AFTER = 4;
@@ -70,6 +72,7 @@ package qm_tb_pkg;
 
   typedef struct {
     bit          valid;
+    bit          header;
     logic [31:0] data;
     bit          forwarded;
     logic [31:0] expected;
@@ -86,26 +89,35 @@ package qm_tb_pkg;
     return shared >> (3 - code);
   endfunction
 
-  function automatic int decide(int length, int cells, int free, int reserve_sum, int pool,
+  function automatic int shared_cells(int free, int unfilled, int pool, int mirrored);
+    int shared;
+    shared = free - unfilled - (pool - mirrored);
+    return (shared < 0) ? 0 : shared;
+  endfunction
+
+  function automatic int decide(int length, int cells, int free, int unfilled, int pool,
                                 int mirrored, int reserve, int alpha_code);
     int shared;
-    if (free < cells + PIPELINE_MARGIN + (pool - mirrored)) return OUT_EXHAUSTION;
-    shared = free - reserve_sum - pool;
-    if (shared < 0) shared = 0;
+    int left;
+    int beyond;
+    shared = shared_cells(free, unfilled, pool, mirrored);
+    left = (reserve > length) ? reserve - length : 0;
+    beyond = (cells > left) ? cells - left : 0;
+    if (beyond > 0 && shared < beyond + PIPELINE_MARGIN) return OUT_EXHAUSTION;
     if (length > reserve && length - reserve >= alpha_times(alpha_code, shared)) return OUT_THRESHOLD;
     return OUT_ADMIT;
   endfunction
 
-  // Admission only moves towards admit as F and M rise, so the two ends of
-  // the lag window bound the outcomes that the slice may give.
+  // Admission only moves towards admit as U rises, that is as F and M rise
+  // and V falls, so the ends of the lag windows bound the possible outcomes.
   function automatic int outcome_mask(int length, int cells, int free_low, int free_high,
-                                      int reserve_sum, int pool, int mirrored_low, int mirrored_high,
-                                      int reserve, int alpha_code);
+                                      int unfilled_low, int unfilled_high, int pool,
+                                      int mirrored_low, int mirrored_high, int reserve, int alpha_code);
     int low;
     int high;
     int mask;
-    low = decide(length, cells, free_low, reserve_sum, pool, mirrored_low, reserve, alpha_code);
-    high = decide(length, cells, free_high, reserve_sum, pool, mirrored_high, reserve, alpha_code);
+    low = decide(length, cells, free_low, unfilled_high, pool, mirrored_low, reserve, alpha_code);
+    high = decide(length, cells, free_high, unfilled_low, pool, mirrored_high, reserve, alpha_code);
     mask = 0;
     for (int outcome = low; outcome <= high; outcome = outcome << 1) mask |= outcome;
     return mask;

@@ -49,8 +49,10 @@ module tomura_qm_tb;
   logic        drop_reason;
   logic [63:0] qstat_nonempty;
   logic        ring_in_valid = 0;
+  logic        ring_in_header = 0;
   logic [31:0] ring_in_data = '0;
   logic        ring_out_valid;
+  logic        ring_out_header;
   logic [31:0] ring_out_data;
 
   tomura_qm dut (
@@ -67,8 +69,8 @@ module tomura_qm_tb;
     .rel_mirror_valid(rel_mirror_valid), .rel_mirror_ptr(rel_mirror_ptr),
     .drop_valid(drop_valid), .drop_ptr(drop_ptr), .drop_queue(drop_queue),
     .drop_bytes(drop_bytes), .drop_reason(drop_reason), .qstat_nonempty(qstat_nonempty),
-    .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data)
+    .ring_in_valid(ring_in_valid), .ring_in_header(ring_in_header), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid), .ring_out_header(ring_out_header), .ring_out_data(ring_out_data)
   );
 
   // run settings
@@ -130,6 +132,91 @@ module tomura_qm_tb;
     end
   endfunction
 
+  // reset pin edge counts
+  int rst_low_edges = 0;
+  int rst_high_edges = 0;
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+
+  // rising edge times
+  realtime clk_rise_time = -1.0;
+  realtime ring_rise_time = -1.0;
+  bit      edge_check_on = 0;
+
+  // pointer ages on the cell port
+  int monitor_edge = 0;
+  int handed_edge [POINTERS];
+  bit handed_live [POINTERS];
+  bit handed_cleared = 0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    monitor_edge++;
+    if (rst_n) begin
+      rst_low_edges = 0;
+      rst_high_edges++;
+    end else begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+    end
+
+    // check the age of every dequeued pointer
+    if (cell_valid === 1'b1 && cell_none === 1'b0) begin
+      if (!handed_live[cell_ptr])
+        fail($sformatf("cell_ptr 0x%0h on the cell port has no ptr response since its last release", cell_ptr));
+      else if (monitor_edge - handed_edge[cell_ptr] < PTR_LATENCY)
+        fail($sformatf("cell_ptr 0x%0h on the cell port %0d edges after its ptr response, at least %0d required",
+                       cell_ptr, monitor_edge - handed_edge[cell_ptr], PTR_LATENCY));
+    end
+    if (rel_ready === 1'b1) begin
+      if (rel_egress_valid) handed_live[rel_egress_ptr] = 0;
+      if (rel_mirror_valid) handed_live[rel_mirror_ptr] = 0;
+    end
+    if (ptr_valid === 1'b1 && ptr_discard === 1'b0) begin
+      handed_live[ptr_cell] = 1;
+      handed_edge[ptr_cell] = monitor_edge;
+    end
+
+    // check that a drop report comes with its kept first cell
+    if (drop_valid === 1'b1 && !(ptr_valid === 1'b1 && ptr_discard === 1'b0 && drop_ptr === ptr_cell))
+      fail($sformatf("drop report of pointer 0x%0h without its ptr response in the same cycle (ptr_valid %0b ptr_discard %0b ptr_cell 0x%0h)",
+                     drop_ptr, ptr_valid, ptr_discard, ptr_cell));
+
+    // void every pointer once the core reset is in effect
+    if (!rst_n && rst_low_edges >= 3 && !handed_cleared) begin
+      for (int p = 0; p < POINTERS; p++) handed_live[p] = 0;
+      handed_cleared = 1;
+    end
+    if (rst_n) handed_cleared = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_rise_time = $realtime;
+    if (ring_rst_n) begin
+      ring_low_edges = 0;
+      ring_high_edges++;
+    end else begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end
+  end
+
+  // Outputs may change only at a rising edge of their own clock. Scan mode is
+  // left out because the synchronized resets then follow their pins.
+  always @(enq_ready, ptr_valid, ptr_cell, ptr_discard, deq_ready, cell_valid, cell_none, cell_ptr,
+           cell_bytes, cell_first, cell_last, cell_ce, cell_queue, rel_ready, drop_valid, drop_ptr,
+           drop_queue, drop_bytes, drop_reason, qstat_nonempty) begin
+    if (edge_check_on && !scan_mode && $realtime != clk_rise_time)
+      fail($sformatf("clk outputs changed at %0.3f ns, %0.3f ns after the last rising edge of clk (enq_ready %0b deq_ready %0b rel_ready %0b ptr_valid %0b cell_valid %0b)",
+                     $realtime, $realtime - clk_rise_time, enq_ready, deq_ready, rel_ready, ptr_valid, cell_valid));
+  end
+
+  always @(ring_out_valid, ring_out_header, ring_out_data) begin
+    if (edge_check_on && !scan_mode && $realtime != ring_rise_time)
+      fail($sformatf("ring outputs changed at %0.3f ns, %0.3f ns after the last rising edge of ring_clk (ring_out_valid %0b)",
+                     $realtime, $realtime - ring_rise_time, ring_out_valid));
+  end
+
   task automatic finish_run();
     if (errors == 0) begin
       $display("%s: %0d cycles", test_name, cyc);
@@ -174,6 +261,7 @@ module tomura_qm_tb;
   int    pkt_id = 0;
   int    pkt_ce_mask = 0;
   int    pkt_fixed_ce [int];
+  int    pkt_guessed_ce [int];
   int    last_report_edge = -10;
   bit    cache_valid [256];
   logic [23:0] cache_tag [256];
@@ -190,6 +278,14 @@ module tomura_qm_tb;
   request_t req_log [$];
   response_t expected_cells [$];
   int    late_allowed = 0;
+
+  // bounds of V by edge, for reads during traffic
+  int    unfilled_low [256];
+  int    unfilled_high [256];
+
+  // queue length changes by the edge from which L counts them
+  typedef struct { int counted_from; int queue; int delta; } length_event_t;
+  length_event_t length_events [$];
 
   // queue status
   logic [63:0] qstat_hist [8];
@@ -221,7 +317,7 @@ module tomura_qm_tb;
   bit    mirror_hold = 0;
   int    egress_delay_min = 1;
   int    egress_delay_max = 12;
-  int    mirror_delay_min = 2;
+  int    mirror_delay_min = 6;
   int    mirror_delay_max = 40;
 
   // drivers
@@ -255,6 +351,7 @@ module tomura_qm_tb;
   int    deq_q_low = 0;
   int    deq_q_high = 63;
   int    deq_fixed = 0;
+  int    deq_rotate_next = 0;
   int    adversary_bank = 0;
 
   // reset tracking
@@ -262,6 +359,8 @@ module tomura_qm_tb;
   bit    in_reset = 0;
   int    ready_rise = -1;
   int    init_end = -1;
+  int    init_edges [$];
+  int    scan_init_edges = -1;
 
   // metrics
   int    ptr_latency_max = 0;
@@ -276,6 +375,8 @@ module tomura_qm_tb;
   int    reports = 0;
   int    marked_cells = 0;
   int    none_responses = 0;
+  int    stray_discards = 0;
+  int    pointer_short = 0;
   int    enq_low_run = 0;
   int    enq_low_longest = 0;
   int    count_read_sent = -1000;
@@ -285,10 +386,65 @@ module tomura_qm_tb;
   // Scoreboard state
   // --------------------------------------------------------------------
 
-  function automatic int reserve_sum_cur();
+  function automatic int unfilled_now();
     int total = 0;
-    for (int q = 0; q < 64; q++) total += set_cur[q][13:0];
+    for (int q = 0; q < 64; q++) if (int'(set_cur[q][13:0]) > length[q]) total += int'(set_cur[q][13:0]) - length[q];
     return total;
+  endfunction
+
+  function automatic void length_event(int counted_from, int queue, int delta);
+    length_event_t entry;
+    entry.counted_from = counted_from;
+    entry.queue = queue;
+    entry.delta = delta;
+    length_events.push_back(entry);
+    while (length_events.size() > 0 && length_events[0].counted_from < counted_from - 64) void'(length_events.pop_front());
+  endfunction
+
+  // Bounds of V as the slice may see it for a first cell at edge e. Every
+  // length change counted in the 8 edges up to e may be missing from it, each
+  // on its own, and a reserve written in that time may hold either value.
+  function automatic void unfilled_range(int e, output int low, output int high);
+    int length_low [64];
+    int length_high [64];
+    int reserve_low [64];
+    int reserve_high [64];
+    for (int q = 0; q < 64; q++) begin
+      length_low[q] = length[q];
+      length_high[q] = length[q];
+      reserve_low[q] = set_cur[q][13:0];
+      reserve_high[q] = set_cur[q][13:0];
+    end
+    foreach (length_events[i]) begin
+      if (length_events[i].counted_from > e) begin
+        length_low[length_events[i].queue] -= length_events[i].delta;
+        length_high[length_events[i].queue] -= length_events[i].delta;
+      end else if (length_events[i].counted_from > e - UNFILLED_LAG) begin
+        if (length_events[i].delta > 0) length_low[length_events[i].queue] -= length_events[i].delta;
+        else length_high[length_events[i].queue] -= length_events[i].delta;
+      end
+    end
+    for (int i = windows.size() - 1; i >= 0; i--) begin
+      int q;
+      int prior;
+      q = windows[i].queue;
+      prior = windows[i].old_value[13:0];
+      if (windows[i].t0 > e) begin
+        reserve_low[q] = prior;
+        reserve_high[q] = prior;
+      end else if (windows[i].t1 >= e - UNFILLED_LAG) begin
+        if (prior < reserve_low[q]) reserve_low[q] = prior;
+        if (prior > reserve_high[q]) reserve_high[q] = prior;
+      end else begin
+        break;
+      end
+    end
+    low = 0;
+    high = 0;
+    for (int q = 0; q < 64; q++) begin
+      if (reserve_low[q] > length_high[q]) low += reserve_low[q] - length_high[q];
+      if (reserve_high[q] > length_low[q]) high += reserve_high[q] - length_low[q];
+    end
   endfunction
 
   task automatic model_reset();
@@ -317,6 +473,7 @@ module tomura_qm_tb;
       snap_mirror[i] = 0;
     end
     windows.delete();
+    length_events.delete();
     pool = 16;
     window = 4096;
     outstanding_count = 0;
@@ -334,6 +491,7 @@ module tomura_qm_tb;
     counter_reads.delete();
     pkt_active = 0;
     pkt_fixed_ce.delete();
+    pkt_guessed_ce.delete();
     last_report_edge = -10;
     unreported = 0;
     release_errors = 0;
@@ -358,26 +516,22 @@ module tomura_qm_tb;
   endfunction
 
   // Settings in force at edge d for queue q, with the write window's other value
-  function automatic int settings_at(int d, int q, output logic [31:0] value [2], output int reserve_sum [2]);
+  function automatic int settings_at(int d, int q, output logic [31:0] value [2]);
     int count;
     logic [31:0] cur;
-    int sum;
     cur = set_cur[q];
-    sum = reserve_sum_cur();
     count = 1;
     for (int i = windows.size() - 1; i >= 0; i--) begin
       if (d > windows[i].t1) break;
+      if (windows[i].queue != q) continue;
       if (d < windows[i].t0) begin
-        if (windows[i].queue == q) cur = windows[i].old_value;
-        sum = sum - int'(windows[i].new_value[13:0]) + int'(windows[i].old_value[13:0]);
+        cur = windows[i].old_value;
       end else begin
-        value[1] = (windows[i].queue == q) ? windows[i].old_value : cur;
-        reserve_sum[1] = sum - int'(windows[i].new_value[13:0]) + int'(windows[i].old_value[13:0]);
+        value[1] = windows[i].old_value;
         count = 2;
       end
     end
     value[0] = cur;
-    reserve_sum[0] = sum;
     return count;
   endfunction
 
@@ -399,20 +553,22 @@ module tomura_qm_tb;
       int fmax;
       int mmin;
       int mmax;
+      int vmin;
+      int vmax;
       int variants;
       logic [31:0] sv [2];
-      int ss [2];
       int ce_mask;
       n = cells_of(d.pkt_bytes);
       fmin = POINTERS - lost_max - snap_alloc[slot(d.when - 1)] + snap_rel[slot(d.when - 1 - FREE_LAG)];
       fmax = POINTERS - lost_min - snap_alloc[slot(d.when - 1 - FREE_LAG)] + snap_rel[slot(d.when)];
       mmin = snap_report[slot(d.when - 1 - FREE_LAG)] - snap_mirror[slot(d.when + 2)];
       mmax = snap_report[slot(d.when - 1)] - snap_mirror[slot(d.when - 1 - FREE_LAG)];
-      variants = settings_at(d.when, d.queue, sv, ss);
+      unfilled_range(d.when, vmin, vmax);
+      variants = settings_at(d.when, d.queue, sv);
       mask = 0;
       ce_mask = 0;
       for (int v = 0; v < variants; v++) begin
-        mask |= outcome_mask(length[d.queue], n, fmin, fmax, ss[v], pool, mmin, mmax,
+        mask |= outcome_mask(length[d.queue], n, fmin, fmax, vmin, vmax, pool, mmin, mmax,
                              int'(sv[v][13:0]), int'(sv[v][30:28]));
         ce_mask |= (d.ecn && length[d.queue] > int'(sv[v][27:14])) ? 2 : 1;
       end
@@ -425,11 +581,11 @@ module tomura_qm_tb;
       pkt_admit = !dropped;
       pkt_ce_mask = ce_mask;
       if (!dropped && (mask & OUT_ADMIT) == 0)
-        fail($sformatf("queue %0d packet at edge %0d admitted, rule gives drop (L %0d, n %0d, F %0d..%0d, S %0d, M %0d..%0d, settings 0x%08h)",
-                       d.queue, d.when, length[d.queue], n, fmin, fmax, ss[0], mmin, mmax, sv[0]));
+        fail($sformatf("queue %0d packet at edge %0d admitted, rule gives drop (L %0d, n %0d, F %0d..%0d, V %0d..%0d, M %0d..%0d, settings 0x%08h)",
+                       d.queue, d.when, length[d.queue], n, fmin, fmax, vmin, vmax, mmin, mmax, sv[0]));
       if (dropped && (mask & (OUT_EXHAUSTION | OUT_THRESHOLD)) == 0)
-        fail($sformatf("queue %0d packet at edge %0d dropped, rule gives admit (L %0d, n %0d, F %0d..%0d, S %0d, M %0d..%0d, settings 0x%08h)",
-                       d.queue, d.when, length[d.queue], n, fmin, fmax, ss[0], mmin, mmax, sv[0]));
+        fail($sformatf("queue %0d packet at edge %0d dropped, rule gives admit (L %0d, n %0d, F %0d..%0d, V %0d..%0d, M %0d..%0d, settings 0x%08h)",
+                       d.queue, d.when, length[d.queue], n, fmin, fmax, vmin, vmax, mmin, mmax, sv[0]));
       if (dropped) begin
         bit can_report;
         bit must_report;
@@ -476,16 +632,24 @@ module tomura_qm_tb;
         end
       end
     end else if (!pkt_active) begin
-      if (!ptr_discard || ptr_cell != 0 || drop_valid) fail("cell outside a packet was not discarded");
+      if (!ptr_discard || ptr_cell != 0 || drop_valid) fail($sformatf("cell outside a packet at edge %0d was not discarded", d.when));
+      else stray_discards++;
       return;
     end
     if (!d.first && !pkt_admit) begin
       if (!ptr_discard || ptr_cell != 0) fail($sformatf("cell of a dropped packet at edge %0d not discarded", d.when));
       if (drop_valid) fail("drop_valid on a cell that is not first");
     end
-    if (pkt_admit) begin
+    if (pkt_admit && ptr_discard) begin
+      // Only a cell that finds no free pointer may be discarded.
+      if (POINTERS - outstanding_count - lost_max > PIPELINE_MARGIN)
+        fail($sformatf("cell of an admitted packet at edge %0d discarded with %0d pointers free", d.when,
+                       POINTERS - outstanding_count - lost_max));
+      else pointer_short++;
+      if (ptr_cell != 0) fail($sformatf("discarded cell of an admitted packet with ptr_cell 0x%0h", ptr_cell));
+      if (drop_valid) fail("drop_valid on an admitted cell");
+    end else if (pkt_admit) begin
       cell_t c;
-      if (ptr_discard) fail($sformatf("cell of an admitted packet at edge %0d discarded", d.when));
       if (drop_valid) fail("drop_valid on an admitted cell");
       hand_out(ptr_cell, "admitted cell");
       adversary_bank = ptr_cell[12:11];
@@ -498,6 +662,7 @@ module tomura_qm_tb;
       c.when = d.when;
       qcells[pkt_queue].push_back(c);
       length[pkt_queue]++;
+      length_event(d.when + 1, pkt_queue, 1);
       adm_cum[pkt_queue]++;
       adm_line[d.when % 8].push_back(pkt_queue);
       begin
@@ -527,6 +692,7 @@ module tomura_qm_tb;
         e.none = 0;
         e.item = qcells[r.queue].pop_front();
         length[r.queue]--;
+        length_event(r.k + 1, r.queue, -1);
         take_cum[r.queue]++;
         qstat_count[r.queue]--;
         if (e.item.ptr == double_link_ptr) begin
@@ -535,6 +701,7 @@ module tomura_qm_tb;
             cell_t lost;
             lost = qcells[r.queue].pop_front();
             length[r.queue]--;
+            length_event(r.k + 3, r.queue, -1);
             qstat_count[r.queue]--;
             $display("ecc: cell 0x%0h of queue %0d lost after the double-bit error", lost.ptr, r.queue);
           end
@@ -558,10 +725,15 @@ module tomura_qm_tb;
         ce = pkt_fixed_ce.exists(p.packet) ? pkt_fixed_ce[p.packet] : -1;
         if (ce == -1) begin
           // take the marking that the rule gives when no cell was seen yet
-          ce = 0;
+          // A packet that a settings write left open to either marking counts as
+          // unmarked until one of its cells shows otherwise.
+          int mask;
+          mask = 1;
           for (int i = 0; i < qcells[p.queue].size(); i++)
-            if (qcells[p.queue][i].packet == p.packet) ce = (qcells[p.queue][i].ce_mask == 2) ? 1 : 0;
-          pkt_fixed_ce[p.packet] = ce;
+            if (qcells[p.queue][i].packet == p.packet) mask = qcells[p.queue][i].ce_mask;
+          ce = (mask == 2) ? 1 : 0;
+          if (mask == 3) pkt_guessed_ce[p.packet] = p.queue;
+          else pkt_fixed_ce[p.packet] = ce;
         end
         if (ce == 1) marked_count[p.queue] = marked_count[p.queue] + 1;
         if (packet_peak > watermark[p.queue]) watermark[p.queue] = packet_peak;
@@ -608,6 +780,13 @@ module tomura_qm_tb;
           fail($sformatf("cell 0x%0h of queue %0d: cell_ce %0d, rule allows mask %0d", e.item.ptr, e.queue, ce, e.item.ce_mask));
         if (pkt_fixed_ce.exists(e.item.packet) && pkt_fixed_ce[e.item.packet] != ce)
           fail($sformatf("cell 0x%0h: cell_ce %0d differs from its packet's", e.item.ptr, ce));
+        if (pkt_guessed_ce.exists(e.item.packet)) begin
+          if (ce) begin
+            marked_count[e.queue] = marked_count[e.queue] + 1;
+            counter_event(1, e.queue, t);
+          end
+          pkt_guessed_ce.delete(e.item.packet);
+        end
         pkt_fixed_ce[e.item.packet] = ce;
         if (ce) marked_cells++;
         if (!outstanding[cell_ptr]) fail($sformatf("dequeued pointer 0x%0h is not outstanding", cell_ptr));
@@ -687,6 +866,9 @@ module tomura_qm_tb;
     if (deq_policy == 0 || rand_range(0, 99) >= deq_rate) return;
     if (deq_policy == 2) begin
       q = rand_range(deq_q_low, deq_q_high);
+    end else if (deq_policy == 5) begin
+      q = deq_q_low + deq_rotate_next;
+      deq_rotate_next = (deq_rotate_next + 1) % (deq_q_high - deq_q_low + 1);
     end else if (deq_policy == 3) begin
       q = deq_fixed;
     end else begin
@@ -748,20 +930,30 @@ module tomura_qm_tb;
 
   task automatic step();
     int t;
+    bit reset_now;
     t = cyc;
 
     // resets
-    if (!rst_n) begin
+    // A core reset takes effect at the second or third edge after rst_n falls,
+    // so the slice is checked as usual until the third.
+    reset_now = 0;
+    if (rst_low_edges >= 3) begin
       if (enq_ready || deq_ready || rel_ready || ptr_valid || cell_valid || drop_valid)
-        fail($sformatf("ready or valid high while rst_n is low (enq %0b deq %0b rel %0b ptr %0b cell %0b drop %0b)",
-                       enq_ready, deq_ready, rel_ready, ptr_valid, cell_valid, drop_valid));
+        fail($sformatf("ready or valid high %0d edges after rst_n fell (enq %0b deq %0b rel %0b ptr %0b cell %0b drop %0b)",
+                       rst_low_edges, enq_ready, deq_ready, rel_ready, ptr_valid, cell_valid, drop_valid));
       if (!in_reset) begin
-        $display("[%0d] core reset asserted", t);
+        $display("[%0d] core reset in effect", t);
         model_reset();
+        reset_now = 1;
       end
       in_reset = 1;
       core_down = 1;
       ready_rise = -1;
+    end else if (!rst_n) begin
+      if (!core_down && !scan_mode && rst_low_edges <= 1 && seen_rel_ready && !rel_ready)
+        fail($sformatf("rel_ready fell %0d edge(s) after rst_n fell, before the reset can take effect", rst_low_edges));
+      if (!core_down && !scan_mode && rst_low_edges == 2)
+        $display("[%0d] core reset took effect at the %s edge after rst_n fell", t, rel_ready ? "third" : "second");
     end else if (core_down) begin
       in_reset = 0;
       if (ptr_valid || cell_valid || drop_valid) fail("valid output during initialization");
@@ -770,7 +962,13 @@ module tomura_qm_tb;
         init_end = t;
         ready_rise = t;
         qstat_check_from = t + 12;
-        $display("[%0d] initialization ended", t);
+        if (scan_mode) begin
+          scan_init_edges = rst_high_edges;
+          $display("[%0d] initialization ended %0d edges after rst_n rose in scan mode", t, rst_high_edges);
+        end else begin
+          init_edges.push_back(rst_high_edges);
+          $display("[%0d] initialization ended %0d edges after rst_n rose", t, rst_high_edges);
+        end
       end
     end
     if (ready_rise >= 0 && t == ready_rise + 3) begin
@@ -780,7 +978,7 @@ module tomura_qm_tb;
     end
 
     // transfers at this edge
-    if (!core_down || rst_n) begin
+    if (!reset_now && (!core_down || rst_n)) begin
       if (enq_have && seen_enq_ready) begin
         enq_cur.when = t;
         desc_log.push_back(enq_cur);
@@ -813,7 +1011,9 @@ module tomura_qm_tb;
     snap_mirror[slot(t)] = mirror_rel_total;
 
     // responses
+    // The lengths hold L(t - 5) between the dequeues and the appends of this step.
     resolve_requests(t);
+    if (t >= 5) unfilled_range(t - 5, unfilled_low[(t - 5) % 256], unfilled_high[(t - 5) % 256]);
     if (desc_log.size() > 0 && desc_log[0].when < t - PTR_LATENCY)
       fail($sformatf("no ptr response for the descriptor at edge %0d", desc_log[0].when));
     if (ptr_valid) begin
@@ -910,8 +1110,7 @@ module tomura_qm_tb;
 
   slot_t ring_tx [$];
   slot_t ring_sent [16];
-  bit    ring_sent_checked [16];
-  int    ring_quiet_until = 0;
+  bit    ring_checks_on = 0;
   bit    foreign_on = 0;
   int    next_tag = 0;
   typedef struct { int kind; int hops; int tag; int address; logic [63:0] data; int at; } ring_response_t;
@@ -919,6 +1118,7 @@ module tomura_qm_tb;
   bit    tag_waiting [16];
   bit    tag_optional [16];
   int    tag_sent_cyc [16];
+  int    tag_sent_rcyc [16];
   int    frame_kind = 0;
   int    frame_left = 0;
   logic [31:0] frame_words_seen [3];
@@ -928,6 +1128,8 @@ module tomura_qm_tb;
 
   task automatic ring_step();
     int n;
+    bit silent;
+    bit unsure;
     slot_t entry;
     slot_t out;
     n = rcyc;
@@ -935,49 +1137,64 @@ module tomura_qm_tb;
     // observe the slot that entered four falling edges ago
     out = ring_sent[(n - 4) % 16];
     if (ring_trace && (ring_out_valid || out.valid))
-      $display("ring %0d: in %0b 0x%08h forwarded %0b, out %0b 0x%08h", n, out.valid, out.data, out.forwarded, ring_out_valid, ring_out_data);
-    if (!ring_rst_n) begin
-      if (ring_out_valid) fail("ring_out_valid high while ring_rst_n is low");
+      $display("ring %0d (reset edges %0d low, %0d high): in %0b %0b 0x%08h forwarded %0b, out %0b %0b 0x%08h", n,
+               ring_low_edges, ring_high_edges, out.valid, out.header, out.data, out.forwarded, ring_out_valid,
+               ring_out_header, ring_out_data);
+
+    // A ring reset takes effect at the second or third edge after the pin falls
+    // and ends at the fourth or fifth after it rises, and a word taken at the
+    // edge after that leaves three edges later.
+    silent = ring_low_edges >= 3 || (ring_rst_n && ring_high_edges <= 7);
+    unsure = ring_low_edges == 2 || (ring_rst_n && ring_high_edges == 8);
+    if (!ring_checks_on) begin
+      ring_checks_on = ring_low_edges >= 3;
       frame_left = 0;
-      for (int i = 0; i < 16; i++) ring_sent_checked[i] = 0;
-    end else if (n >= ring_quiet_until && ring_sent_checked[(n - 4) % 16]) begin
-      if (out.forwarded) begin
-        if (!ring_out_valid || ring_out_data != out.expected)
-          fail($sformatf("ring word 0x%08h should leave as 0x%08h, seen valid %0b data 0x%08h",
-                         out.data, out.expected, ring_out_valid, ring_out_data));
-        if (frame_left > 0) fail("response frame split by a forwarded word");
-      end else if (ring_out_valid) begin
-        if (frame_left == 0) begin
-          frame_kind = ring_out_data[31:28];
-          if (frame_kind < 8 || frame_kind > 12 || ring_out_data[27:23] != 0 || ring_out_data[19:16] != 0)
-            fail($sformatf("unexpected word 0x%08h on ring_out in a free slot", ring_out_data));
-          frame_words_seen[0] = ring_out_data;
-          frame_count = 1;
-          frame_left = frame_words(frame_kind) - 1;
-        end else begin
-          frame_words_seen[frame_count] = ring_out_data;
-          frame_count++;
-          frame_left--;
-        end
-        if (frame_left == 0) begin
-          ring_response_t r;
-          r.kind = frame_kind;
-          r.hops = frame_words_seen[0][27:23];
-          r.tag = frame_words_seen[0][22:20];
-          r.address = frame_words_seen[0][15:0];
-          r.data = (frame_kind == KIND_READ_DATA) ? {frame_words_seen[1], frame_words_seen[2]} : 64'd0;
-          r.at = cyc;
-          ring_responses++;
-          if (!tag_waiting[r.tag] && !tag_optional[r.tag])
-            fail($sformatf("ring response kind %0d with tag %0d that no request waits for", r.kind, r.tag));
-          else ring_rx.push_back(r);
-          tag_optional[r.tag] = 0;
-        end
-      end else if (frame_left > 0) begin
-        fail("response frame split by an idle slot");
-        frame_left = 0;
+    end else if (silent) begin
+      if (ring_out_valid)
+        fail($sformatf("ring_out_valid high while the ring reset is in effect (0x%08h, %0d edges after ring_rst_n fell, %0d after it rose)",
+                       ring_out_data, ring_low_edges, ring_high_edges));
+      frame_left = 0;
+    end else if (unsure) begin
+      if (ring_rst_n && ring_out_valid && !(out.forwarded && ring_out_data == out.expected && ring_out_header == out.header))
+        fail($sformatf("word 0x%08h header %0b on ring_out as the ring reset ends", ring_out_data, ring_out_header));
+      frame_left = 0;
+    end else if (out.forwarded) begin
+      if (!ring_out_valid || ring_out_data != out.expected || ring_out_header != out.header)
+        fail($sformatf("ring word 0x%08h header %0b should leave as 0x%08h header %0b, seen valid %0b data 0x%08h header %0b",
+                       out.data, out.header, out.expected, out.header, ring_out_valid, ring_out_data, ring_out_header));
+      if (frame_left > 0) fail("response frame split by a forwarded word");
+    end else if (ring_out_valid) begin
+      if (frame_left == 0) begin
+        frame_kind = ring_out_data[31:28];
+        if (frame_kind < 8 || frame_kind > 12 || ring_out_data[27:23] != 0 || ring_out_data[19:16] != 0)
+          fail($sformatf("unexpected word 0x%08h on ring_out in a free slot", ring_out_data));
+        if (!ring_out_header) fail($sformatf("response word 0x%08h leaves with ring_out_header 0", ring_out_data));
+        frame_words_seen[0] = ring_out_data;
+        frame_count = 1;
+        frame_left = frame_words(frame_kind) - 1;
+      end else begin
+        if (ring_out_header) fail($sformatf("response data word 0x%08h leaves with ring_out_header 1", ring_out_data));
+        frame_words_seen[frame_count] = ring_out_data;
+        frame_count++;
+        frame_left--;
+      end
+      if (frame_left == 0) begin
+        ring_response_t r;
+        r.kind = frame_kind;
+        r.hops = frame_words_seen[0][27:23];
+        r.tag = frame_words_seen[0][22:20];
+        r.address = frame_words_seen[0][15:0];
+        r.data = (frame_kind == KIND_READ_DATA) ? {frame_words_seen[1], frame_words_seen[2]} : 64'd0;
+        r.at = cyc;
+        ring_responses++;
+        if (!tag_waiting[r.tag] && !tag_optional[r.tag])
+          fail($sformatf("ring response kind %0d with tag %0d that no request waits for", r.kind, r.tag));
+        else ring_rx.push_back(r);
+        tag_optional[r.tag] = 0;
       end
     end else begin
+      if (ring_out_header) fail("idle slot leaves with ring_out_header 1");
+      if (frame_left > 0) fail("response frame split by an idle slot");
       frame_left = 0;
     end
 
@@ -992,11 +1209,13 @@ module tomura_qm_tb;
       hops = (kind <= KIND_READ) ? rand_range(1, 31) : 0;
       head = ring_header(kind, hops, rand_range(0, 7), rand_range(0, 'h3ff));
       entry.valid = 1;
+      entry.header = 1;
       entry.data = head;
       entry.forwarded = 1;
       entry.expected = (kind <= KIND_READ) ? head - 32'h0080_0000 : head;
       entry.stamp_tag = -1;
       ring_tx.push_back(entry);
+      entry.header = 0;
       for (int i = 1; i < frame_words(kind); i++) begin
         entry.data = $urandom();
         entry.expected = entry.data;
@@ -1005,6 +1224,7 @@ module tomura_qm_tb;
       foreign_frames++;
       for (int i = rand_range(0, 3); i > 0; i--) begin
         entry.valid = 0;
+        entry.header = 0;
         entry.data = 0;
         entry.forwarded = 0;
         ring_tx.push_back(entry);
@@ -1014,17 +1234,21 @@ module tomura_qm_tb;
       entry = ring_tx.pop_front();
     end else begin
       entry.valid = 0;
+      entry.header = 0;
       entry.data = 0;
       entry.forwarded = 0;
       entry.stamp_tag = -1;
     end
-    if (entry.stamp_tag >= 0) tag_sent_cyc[entry.stamp_tag] = cyc;
+    if (entry.stamp_tag >= 0) begin
+      tag_sent_cyc[entry.stamp_tag] = cyc;
+      tag_sent_rcyc[entry.stamp_tag] = n;
+    end
     if (entry.stamp_tag >= 0 && entry.data[31:28] == KIND_READ && entry.data[15:0] >= 'h100 && entry.data[15:0] < 'h180)
       count_read_sent = cyc;
     ring_in_valid <= entry.valid;
+    ring_in_header <= entry.header;
     ring_in_data <= entry.data;
     ring_sent[n % 16] = entry;
-    ring_sent_checked[n % 16] = ring_rst_n && n + 4 >= ring_quiet_until;
   endtask
 
   always @(negedge ring_clk) ring_step();
@@ -1039,12 +1263,14 @@ module tomura_qm_tb;
   task automatic ring_send(int kind, int hops, int tag, int address, logic [31:0] value, int idle_after);
     slot_t entry;
     entry.valid = 1;
+    entry.header = 1;
     entry.data = ring_header(kind, hops, tag, address);
     entry.forwarded = hops != 0;
     entry.expected = entry.data - 32'h0080_0000;
     entry.stamp_tag = (hops == 0) ? tag : -1;
     ring_tx.push_back(entry);
     entry.stamp_tag = -1;
+    entry.header = 0;
     if (kind == KIND_WRITE) begin
       entry.data = value;
       entry.expected = value;
@@ -1195,7 +1421,6 @@ module tomura_qm_tb;
     ring_rst_n = 0;
     cycles(8);
     ring_rst_n = 1;
-    ring_quiet_until = rcyc + 6;
     #0.3ns;
     rst_n = 1;
     while (core_down) begin
@@ -1206,6 +1431,7 @@ module tomura_qm_tb;
       end
     end
     cycles(4);
+    edge_check_on = 1;
     $display("[%0d] %s: slice initialized at cycle %0d", cyc, test_name, init_end);
   endtask
 
@@ -1224,7 +1450,31 @@ module tomura_qm_tb;
     end
   endtask
 
+  // V may be read at any edge from the request's start to its response
+  task automatic check_unfilled_live(string what);
+    logic [63:0] value;
+    int start;
+    int finish;
+    int low;
+    int high;
+    start = cyc;
+    ring_read('h219, value);
+    finish = cyc;
+    low = 1 << 30;
+    high = 0;
+    for (int e = start; e <= finish; e++) begin
+      while (e > cyc - 6) @(posedge clk);
+      if (unfilled_low[e % 256] < low) low = unfilled_low[e % 256];
+      if (unfilled_high[e % 256] > high) high = unfilled_high[e % 256];
+    end
+    if (finish - start > 200) fail($sformatf("%s: read took %0d cycles", what, finish - start));
+    else if (value < low || value > high) fail($sformatf("%s: V reads %0d, model %0d to %0d", what, value, low, high));
+    else $display("[%0d] %s: V reads %0d, model %0d to %0d", cyc, what, value, low, high);
+  endtask
+
   task automatic check_status_registers(string what);
+    if (pointer_short > 0) $display("[%0d] %s: %0d cells of admitted packets found no free pointer", cyc, what, pointer_short);
+    ring_expect('h219, unfilled_now(), {what, ": unfilled reserves"});
     ring_expect('h216, unreported, {what, ": unreported drops"});
     ring_expect('h215, release_errors, {what, ": release errors"});
     check_free_count(what);
@@ -1235,12 +1485,12 @@ module tomura_qm_tb;
     ring_expect('h140 + q, {marked_count[q], 18'd0, 14'(watermark[q])}, $sformatf("%s: counter word 1 of queue %0d", what, q));
   endtask
 
-  // keeps U at a target by moving the reserve of queue 63
+  // keeps U at a target by moving the reserve of queue 63, which stays empty
   task automatic set_shared(int target);
     int others;
     int reserve;
-    others = reserve_sum_cur() - int'(set_cur[63][13:0]);
-    reserve = POINTERS - outstanding_count - pool - target - others;
+    others = unfilled_now() - int'(set_cur[63][13:0]);
+    reserve = POINTERS - outstanding_count - lost_min - (pool - (report_total - mirror_rel_total)) - target - others;
     if (reserve < 0) reserve = 0;
     set_queue(63, reserve, 256, 3);
   endtask
@@ -1295,6 +1545,50 @@ module tomura_qm_tb;
     check_status_registers("workload");
   endtask
 
+  // B's cell must not reach the cell port sooner than 5 cycles after its pointer
+  task automatic write_deadline(int q);
+    int ptr_at;
+    int ptr_b;
+    int cell_at;
+    int none_at;
+    push_packet(q, 64, 0, new_flow());
+    wait_quiet();
+    $display("[%0d] one_queue: queue %0d holds cell A, B at edge 0, requests at edges 2, 3 and 4", cyc, q);
+
+    // B's descriptor is driven now and sampled at the next edge
+    @(posedge clk);
+    push_packet(q, 80, 0, new_flow());
+    @(posedge clk);
+    @(posedge clk);
+    deq_fifo.push_back(q);
+    deq_fifo.push_back(q);
+    deq_fifo.push_back(q);
+    ptr_at = -1;
+    cell_at = -1;
+    none_at = -1;
+    ptr_b = -1;
+    repeat (20) begin
+      @(negedge clk);
+      if (ptr_valid && ptr_at < 0) begin
+        ptr_at = cyc;
+        ptr_b = ptr_discard ? -1 : int'(ptr_cell);
+      end
+      if (cell_valid && cell_none && none_at < 0) none_at = cyc;
+      if (cell_valid && !cell_none && ptr_b >= 0 && int'(cell_ptr) == ptr_b) cell_at = cyc;
+    end
+    if (ptr_b < 0) fail("cell B got no pointer");
+    else if (cell_at < 0) fail("cell B did not reach the cell port");
+    else begin
+      $display("[%0d] one_queue: B's pointer at edge %0d, empty response at edge %0d, B on the cell port at edge %0d",
+               cyc, ptr_at, none_at, cell_at);
+      if (cell_at - ptr_at < PTR_LATENCY)
+        fail($sformatf("cell B on the cell port %0d cycles after its ptr response", cell_at - ptr_at));
+      if (none_at != ptr_at + 4) fail($sformatf("request at edge 3 answered at edge %0d, expected an empty response at edge %0d",
+                                                none_at, ptr_at + 4));
+    end
+    wait_quiet();
+  endtask
+
   // R1 on one queue
   task automatic run_one_queue();
     max_cycles = 8000;
@@ -1346,6 +1640,8 @@ module tomura_qm_tb;
     deq_policy = 0;
     drain_all();
     $display("[%0d] one_queue: queue 3 fed and served every cycle, %0d empty responses", cyc, none_responses);
+    write_deadline(9);
+    write_deadline(9);
     check_counters(3, "one_queue");
     check_counters(5, "one_queue");
     check_status_registers("one_queue");
@@ -1355,11 +1651,11 @@ module tomura_qm_tb;
   task automatic run_admission();
     int drops_before;
     logic [63:0] value;
-    max_cycles = 12000;
+    max_cycles = 40000;
     ring_expect('h000, settings_word(16, 256, 3), "reset settings");
     set_queue(1, 8, 256, 0);
-    set_shared(80);
-    $display("[%0d] admission: U near 80, queue 1 at alpha 1/8", cyc);
+    set_shared(200);
+    $display("[%0d] admission: U near 200, queue 1 at alpha 1/8", cyc);
     drops_before = threshold_drops;
     for (int i = 0; i < 40; i++) begin
       push_packet(1, 200, 0, new_flow());
@@ -1369,7 +1665,7 @@ module tomura_qm_tb;
     $display("[%0d] admission: queue 1 at alpha 8 after %0d drops", cyc, threshold_drops - drops_before);
     if (threshold_drops == drops_before) fail("alpha 1/8 gave no threshold drop");
     drops_before = threshold_drops;
-    for (int i = 0; i < 90; i++) begin
+    for (int i = 0; i < 180; i++) begin
       push_packet(1, 200, 0, new_flow());
       cycles(6);
     end
@@ -1383,7 +1679,7 @@ module tomura_qm_tb;
     set_shared(0);
     for (int i = 0; i < 10; i++) push_packet(2, 60, 0, new_flow());
     wait_quiet();
-    if (length[2] != 6) fail($sformatf("queue 2 holds %0d cells with U 0 and reserve 5", length[2]));
+    if (length[2] != 5) fail($sformatf("queue 2 holds %0d cells with U 0 and reserve 5", length[2]));
     drain_all();
 
     // ECN step threshold
@@ -1397,7 +1693,7 @@ module tomura_qm_tb;
     if (marked_cells != 6 + 4) fail($sformatf("%0d marked cells, expected 10", marked_cells));
 
     // settings written while packets of the queue are admitted
-    set_shared(8);
+    set_shared(40);
     gen_on = 1;
     gen_q_low = 6;
     gen_q_high = 6;
@@ -1422,14 +1718,115 @@ module tomura_qm_tb;
     ring_write(8, settings_word(20, 30, 3) | 32'h7000_0000);
     set_cur[8] = settings_word(20, 30, 6);
     ring_expect(8, settings_word(20, 30, 6), "alpha code 7");
+    guaranteed_reserves();
     check_status_registers("admission");
+  endtask
+
+  function automatic int shared_now();
+    return shared_cells(POINTERS - outstanding_count - lost_min, unfilled_now(), pool, report_total - mirror_rel_total);
+  endfunction
+
+  // reserves of empty queues hold while other queues are congested
+  task automatic guaranteed_reserves();
+    int held;
+    int admitted;
+    int drops_start;
+    int reports_start;
+    int short_start;
+    drain_all();
+    short_start = pointer_short;
+    if (pool != 16) ring_write('h200, 16);
+    for (int q = 0; q < 64; q++) begin
+      int alpha_code;
+      alpha_code = (q < 32) ? 6 : 3;
+      if (set_cur[q] != settings_word(8, 16383, alpha_code)) set_queue(q, 8, 16383, alpha_code);
+    end
+    ring_expect('h219, unfilled_now(), "unfilled reserves before congestion");
+
+    // congest queues 0 to 31
+    gen_on = 1;
+    gen_rate = 100;
+    gen_rotate = 0;
+    gen_q_low = 0;
+    gen_q_high = 31;
+    gen_single_pct = 50;
+    gen_max_bytes = 1500;
+    gen_ecn_pct = 0;
+    deq_policy = 0;
+    $display("[%0d] admission: congesting queues 0 to 31 at alpha 8", cyc);
+    do begin
+      held = outstanding_count;
+      cycles(400);
+    end while (outstanding_count - held > 10);
+    gen_on = 0;
+    wait_quiet();
+    $display("[%0d] admission: 32 queues congested, %0d cells held, V %0d, U %0d", cyc, outstanding_count, unfilled_now(), shared_now());
+    ring_expect('h219, unfilled_now(), "unfilled reserves with 32 queues congested");
+
+    // Take cells from the congested queues until U is 148. The first five long
+    // packets then fit, the fifth at U = 36 = x + 8 exactly, and leave U at 8.
+    held = 148 - shared_now();
+    for (int i = 0; i < held; i++) deq_fifo.push_back(i % 32);
+    wait_quiet();
+    $display("[%0d] admission: U %0d after %0d dequeues", cyc, shared_now(), held);
+
+    // 36-cell packets to eight empty queues
+    drops_start = exhaustion_drops + threshold_drops;
+    reports_start = reports;
+    for (int q = 32; q < 40; q++) push_packet(q, 36 * 256, 0, new_flow());
+    wait_quiet();
+    admitted = 0;
+    for (int q = 32; q < 40; q++) if (length[q] == 36) admitted++;
+    $display("[%0d] admission: %0d of eight 36-cell packets admitted, %0d dropped with %0d reports, V %0d, U %0d",
+             cyc, admitted, exhaustion_drops + threshold_drops - drops_start, reports - reports_start, unfilled_now(), shared_now());
+    if (reports - reports_start != exhaustion_drops + threshold_drops - drops_start)
+      fail($sformatf("%0d reports for %0d dropped 36-cell packets with the mirror pool free", reports - reports_start,
+                     exhaustion_drops + threshold_drops - drops_start));
+
+    // 8-cell packets that fit the reserves of two more empty queues
+    for (int q = 40; q < 42; q++) push_packet(q, 8 * 256, 0, new_flow());
+    wait_quiet();
+    for (int q = 40; q < 42; q++)
+      if (length[q] != 8) fail($sformatf("8-cell packet to queue %0d with reserve 8 not stored whole (%0d cells)", q, length[q]));
+    $display("[%0d] admission: 8-cell packets to queues 40 and 41 admitted within their reserves, V %0d, U %0d",
+             cyc, unfilled_now(), shared_now());
+    ring_expect('h219, unfilled_now(), "unfilled reserves after the 8-cell packets");
+    if (pointer_short != short_start)
+      fail($sformatf("%0d cells of admitted packets found no free pointer beside congested queues", pointer_short - short_start));
+
+    // write reserves during traffic
+    gen_on = 1;
+    gen_rate = 60;
+    gen_q_low = 40;
+    gen_q_high = 55;
+    gen_single_pct = 70;
+    gen_max_bytes = 2048;
+    deq_policy = 1;
+    deq_rate = 100;
+    deq_q_low = 32;
+    deq_q_high = 55;
+    for (int i = 0; i < 12; i++) begin
+      set_queue(40 + (i * 5) % 16, 2 + (i * 7) % 9, 16383, 3);
+      cycles(rand_range(0, 20));
+      if (i % 3 == 0) check_unfilled_live($sformatf("unfilled reserves during traffic, write %0d", i));
+    end
+    gen_on = 0;
+    deq_policy = 0;
+    wait_quiet();
+    $display("[%0d] admission: 12 reserve writes during traffic, V %0d", cyc, unfilled_now());
+    ring_expect('h219, unfilled_now(), "unfilled reserves after reserve writes during traffic");
   endtask
 
   // exhaustion and pool
   task automatic run_exhaustion();
     logic [63:0] value;
+    int limit;
     max_cycles = 60000;
-    for (int q = 0; q < 8; q++) set_queue(q, 2000, 16383, 3);
+
+    // Give every pointer to the reserves of queues 0 to 7 and to the pool of 64,
+    // so U stays 0 and the free lists can run empty below.
+    for (int q = 8; q < 64; q++) set_queue(q, 0, 16383, 3);
+    for (int q = 0; q < 8; q++) set_queue(q, (POINTERS - 64) / 8, 16383, 3);
     ring_write('h200, 64);
     mirror_hold = 1;
     gen_on = 1;
@@ -1439,7 +1836,8 @@ module tomura_qm_tb;
     gen_max_bytes = 1500;
     gen_ecn_pct = 0;
     $display("[%0d] exhaustion: filling with egress paused", cyc);
-    while (exhaustion_drops < 150 && cyc < 20000) @(posedge clk);
+    limit = cyc + 16000;
+    while (exhaustion_drops < 150 && cyc < limit) @(posedge clk);
     gen_on = 0;
     wait_quiet();
     $display("[%0d] exhaustion: %0d exhaustion drops, %0d reports, %0d unreported, %0d pointers out",
@@ -1473,7 +1871,8 @@ module tomura_qm_tb;
     gen_on = 1;
     gen_single_pct = 30;
     exhaustion_drops = 0;
-    while (exhaustion_drops < 40 && cyc < 36000) @(posedge clk);
+    limit = cyc + 16000;
+    while (exhaustion_drops < 40 && cyc < limit) @(posedge clk);
     gen_on = 0;
     wait_quiet();
     $display("[%0d] exhaustion: refilled to %0d pointers out", cyc, outstanding_count);
@@ -1488,6 +1887,15 @@ module tomura_qm_tb;
       int due;
       int left;
       bit busy;
+      int limit;
+
+      // fill every reserve, so the free lists hold only the few shared cells
+      gen_on = 1;
+      gen_single_pct = 100;
+      limit = cyc + 3000;
+      while (POINTERS - outstanding_count - lost_min > 16 && cyc < limit) @(posedge clk);
+      gen_on = 0;
+      wait_quiet();
       egress_hold = 1;
       deq_policy = 1;
       while (egress_fifo.size() < 500) @(posedge clk);
@@ -1512,7 +1920,8 @@ module tomura_qm_tb;
           left--;
         end
       end
-      $display("[%0d] exhaustion: releasing %0d pointers in runs by bank, round %0d", cyc, egress_fifo.size(), round);
+      $display("[%0d] exhaustion: releasing %0d pointers in runs by bank, round %0d, free by bank %s", cyc, egress_fifo.size(),
+               round, bank_free_text());
       gen_on = 1;
       gen_single_pct = 100;
       egress_hold = 0;
@@ -1550,7 +1959,7 @@ module tomura_qm_tb;
     int base;
     max_cycles = 12000;
     ring_write('h201, 300);
-    set_queue(9, 0, 256, 3);
+    set_queue(9, 1, 256, 3);
     set_shared(0);
     push_packet(9, 64, 0, new_flow());
     wait_quiet();
@@ -1599,7 +2008,7 @@ module tomura_qm_tb;
     ring_write('h201, 4096);
 
     // random drops over many flows
-    set_queue(10, 0, 256, 3);
+    set_queue(10, 1, 256, 3);
     push_packet(10, 64, 0, new_flow());
     cycles(10);
     gen_on = 1;
@@ -1620,7 +2029,7 @@ module tomura_qm_tb;
   task automatic run_counters();
     logic [63:0] value;
     max_cycles = 10000;
-    set_queue(10, 0, 256, 3);
+    set_queue(10, 1, 256, 3);
     set_queue(11, 1000, 0, 3);
     set_shared(0);
     push_packet(10, 64, 0, new_flow());
@@ -1727,9 +2136,11 @@ module tomura_qm_tb;
     ring_read('h0c0, value, KIND_ADDRESS_ERROR);
     ring_read('h180, value, KIND_ADDRESS_ERROR);
     ring_read('h204, value, KIND_ADDRESS_ERROR);
-    ring_read('h219, value, KIND_ADDRESS_ERROR);
+    ring_expect('h219, UNFILLED_RESET, "unfilled reserves reset value");
+    ring_read('h21a, value, KIND_ADDRESS_ERROR);
     ring_read('h1000, value, KIND_ADDRESS_ERROR);
     ring_write('h217, 5, KIND_ADDRESS_ERROR);
+    ring_write('h219, 5, KIND_ADDRESS_ERROR);
     ring_write('h085, 5, KIND_ADDRESS_ERROR);
     ring_write('h100, 5, KIND_ADDRESS_ERROR);
     ring_write('h300, 5, KIND_ADDRESS_ERROR);
@@ -1740,8 +2151,10 @@ module tomura_qm_tb;
       ring_expect(q, settings_word(16, 256, 3), $sformatf("queue %0d settings reset value", q));
     for (int q = 0; q < 64; q++) set_queue(q, (q * 263 + 1) % 16384, 16383 - (q * 251) % 16384, q % 7);
     for (int q = 0; q < 64; q++) ring_expect(q, set_cur[q], $sformatf("queue %0d settings", q));
+    ring_expect('h219, unfilled_now(), "unfilled reserves after the settings writes");
     for (int q = 0; q < 64; q++) set_queue(q, 16, 256, 3);
     for (int q = 0; q < 64; q++) ring_expect(q, set_cur[q], $sformatf("queue %0d settings restored", q));
+    ring_expect('h219, unfilled_now(), "unfilled reserves after the settings are restored");
     $display("[%0d] ring: settings of all 64 queues written and read back", cyc);
 
     // traffic and other slices' frames
@@ -1785,6 +2198,45 @@ module tomura_qm_tb;
     tag_optional[tag_c] = 0;
     $display("[%0d] ring: busy answer", cyc);
 
+    // write header without its data word, directly followed by a read
+    tag_a = take_tag();
+    tag_b = take_tag();
+    ring_word(1, ring_header(KIND_WRITE, 0, tag_a, 'h0201), 0);
+    ring_send(KIND_READ, 0, tag_b, 'h0201, 0, 6);
+    ring_await(tag_b, r, got);
+    if (!got || r.kind != KIND_READ_DATA || r.data != window)
+      fail($sformatf("read after a write header without data answered with kind %0d data %0d, expected %0d",
+                     got ? r.kind : -1, r.data, window));
+    ring_cycles(100);
+    ring_expect('h0201, window, "report window after a write header without data");
+    $display("[%0d] ring: write header followed by another header", cyc);
+
+    // write header, idle slot, then the data word
+    // The idle slot ends the frame, so the data word leaves unchanged and
+    // the write is neither done nor answered.
+    tag_a = take_tag();
+    ring_idle(2);
+    ring_word(1, ring_header(KIND_WRITE, 0, tag_a, 'h0201), 0);
+    ring_idle(1);
+    ring_word(0, 32'd777, 1);
+    ring_idle(4);
+    ring_cycles(100);
+    ring_expect('h0201, window, "report window after a write frame cut by an idle slot");
+    $display("[%0d] ring: write frame cut by an idle slot", cyc);
+
+    // data words outside a frame that look like requests to this slice
+    tag_a = take_tag();
+    tag_b = take_tag();
+    ring_idle(2);
+    ring_word(0, ring_header(KIND_READ, 0, tag_a, 'h0218), 1);
+    ring_idle(3);
+    ring_word(0, ring_header(KIND_WRITE, 0, tag_b, 'h0201), 1);
+    ring_word(0, 32'd555, 1);
+    ring_idle(4);
+    ring_cycles(100);
+    ring_expect('h0201, window, "report window after stray data words");
+    $display("[%0d] ring: stray data words forwarded", cyc);
+
     // a write through the ring while a response is owed
     ring_write('h201, 4096);
     gen_on = 0;
@@ -1824,7 +2276,8 @@ module tomura_qm_tb;
       else if (r.kind != KIND_NOT_READY && !(r.kind == KIND_READ_DATA && r.data == 1))
         fail($sformatf("request in the crossing at the core reset answered with kind %0d", r.kind));
       ring_read('h0218, value, KIND_NOT_READY);
-      cycles(3);
+      while (!in_reset) @(posedge clk);
+      cycles(1);
 
       // first-cycle accesses wait at the ports
       push_packet(2, 600, 0, new_flow());
@@ -1867,10 +2320,11 @@ module tomura_qm_tb;
     check_status_registers("core_reset");
 
     // report drops on the last cache entries before a reset
-    // Queue 63's reserve brings U to 0, so queue 2 drops above 16 cells.
-    set_queue(63, 16383, 256, 3);
+    // Queue 63's reserve brings U to 0 after the filler, so queue 2, at 20 cells
+    // with a reserve of 16, drops every packet.
     push_packet(2, 20 * 256, 0, new_flow());
     wait_quiet();
+    set_queue(63, 16383, 256, 3);
     base = reports;
     for (int k = 0; k < 8; k++) drop_at(2, {24'('h5a0 + k), 8'(255 - k)}, 3);
     wait_quiet();
@@ -1882,7 +2336,8 @@ module tomura_qm_tb;
     @(posedge clk);
     #(period_ns * 0.25);
     rst_n = 0;
-    cycles(3);
+    while (!in_reset) @(posedge clk);
+    cycles(1);
     push_packet(2, 20 * 256, 0, new_flow());
     for (int k = 0; k < 24; k++) begin
       push_packet(2, 64, 0, (k < 8) ? {24'('h5a0 + k), 8'(255 - k)} : new_flow());
@@ -1938,6 +2393,61 @@ module tomura_qm_tb;
     deq_policy = 0;
     drain_all();
     check_status_registers("after scan mode");
+    cut_packet(17);
+
+    // reset ends at the fourth or fifth edge after rst_n rises
+    // In scan mode the reset follows the pin, so initialization starts there at
+    // the first edge after the rise.
+    foreach (init_edges[i])
+      if (init_edges[i] - scan_init_edges < 4 || init_edges[i] - scan_init_edges > 5)
+        fail($sformatf("initialization ended %0d edges after rst_n rose, %0d in scan mode: the reset ended %0d edges after the rise, expected 4 or 5",
+                       init_edges[i], scan_init_edges, init_edges[i] - scan_init_edges));
+    $display("[%0d] core_reset: %0d functional resets ended %0d to %0d edges later than in scan mode", cyc, init_edges.size(),
+             init_edges.min()[0] - scan_init_edges, init_edges.max()[0] - scan_init_edges);
+  endtask
+
+  // packet cut by a core reset
+  task automatic cut_packet(int q);
+    desc_t rest [$];
+    int taken;
+    int discards;
+    push_packet(q, 6 * 256 - 40, 0, new_flow());
+    for (int i = 0; i < 3; i++) rest.push_front(enq_fifo.pop_back());
+    taken = enq_transfers;
+    while (enq_transfers < taken + 3 || desc_log.size() > 0) @(posedge clk);
+    if (length[q] != 3) fail($sformatf("queue %0d holds %0d cells of the six-cell packet before the reset, expected 3", q, length[q]));
+    $display("[%0d] core_reset: asserting rst_n after the third cell of a six-cell packet", cyc);
+    @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 0;
+    cycles(4);
+    #(period_ns * 0.1);
+    rst_n = 1;
+    while (core_down) @(posedge clk);
+    cycles(2);
+
+    // send the rest of the packet
+    discards = stray_discards;
+    foreach (rest[i]) enq_fifo.push_back(rest[i]);
+    wait_quiet();
+    $display("[%0d] core_reset: cells four to six sent after initialization, %0d discarded", cyc, stray_discards - discards);
+    if (stray_discards - discards != 3)
+      fail($sformatf("%0d of the cut packet's last three cells discarded", stray_discards - discards));
+    if (qstat_nonempty !== 64'd0) fail($sformatf("qstat_nonempty 0x%016h after the cut packet's last cells", qstat_nonempty));
+    ring_expect('h080 + q, 0, "queue length after the cut packet");
+    check_counters(q, "after the cut packet");
+    check_status_registers("after the cut packet");
+
+    // take the next packet normally
+    push_packet(q, 300, 0, new_flow());
+    wait_quiet();
+    if (length[q] != 2) fail($sformatf("queue %0d holds %0d cells after the next packet, expected 2", q, length[q]));
+    ring_expect('h080 + q, 2, "queue length after the next packet");
+    deq_fifo.push_back(q);
+    deq_fifo.push_back(q);
+    deq_fifo.push_back(q);
+    wait_quiet();
+    check_status_registers("after the packet that follows the cut one");
   endtask
 
   // ring reset alone
@@ -1954,6 +2464,7 @@ module tomura_qm_tb;
     deq_policy = 1;
     cycles(200);
     for (int round = 0; round < 3; round++) begin
+      int first_tag;
       tag = take_tag();
       tag_optional[tag] = 1;
       ring_send(KIND_READ, 0, tag, 'h0140 + round, 0, 4);
@@ -1962,28 +2473,149 @@ module tomura_qm_tb;
       #0.4ns;
       ring_rst_n = 0;
       $display("[%0d] ring_reset: ring reset with a counter read pending", cyc);
-      ring_quiet_until = 1 << 30;
       ring_tx.delete();
       ring_cycles(4);
+
+      // other slices' words up to the reset's end, then a request at the sixth edge
+      // The first word goes in at the second edge after the rise.
+      for (int i = 0; i < 4; i++) ring_send(KIND_READ, 1 + i, i, 'h0217, 0, 0);
+      first_tag = take_tag();
+      ring_send(KIND_READ, 0, first_tag, 'h0218, 0, 4);
       #0.3ns;
       ring_rst_n = 1;
-      ring_quiet_until = rcyc + 1;
-      @(negedge ring_clk);
-      @(negedge ring_clk);
+      ring_await(first_tag, r, got, 200);
       tag_optional[tag] = 0;
+      if (!got || r.kind != KIND_READ_DATA || r.data != 1)
+        fail($sformatf("status read in the first cycle after the ring reset answered with kind %0d data %0d", got ? r.kind : -1, r.data));
       ring_rx.delete();
-      ring_read('h0218, value);
-      if (value != 1) fail("status read in the first cycle after the ring reset");
       ring_read('h0100 + round, value);
       ring_expect('h0201, 4096, "report window after ring reset");
       cycles(100);
     end
     set_queue(5, 20, 200, 4);
     ring_expect(5, set_cur[5], "queue settings after ring reset");
+    foreign_data_reset();
+    settings_write_reset();
     gen_on = 0;
     deq_policy = 0;
     drain_all();
     check_status_registers("ring_reset");
+  endtask
+
+  // one word with its header bit, forwarded unchanged or taken off
+  task automatic ring_word(bit header, logic [31:0] data, bit forwarded);
+    slot_t entry;
+    entry.valid = 1;
+    entry.header = header;
+    entry.data = data;
+    entry.forwarded = forwarded;
+    entry.expected = data;
+    entry.stamp_tag = -1;
+    ring_tx.push_back(entry);
+  endtask
+
+  task automatic ring_idle(int count);
+    slot_t entry;
+    entry.valid = 0;
+    entry.header = 0;
+    entry.data = 0;
+    entry.forwarded = 0;
+    entry.stamp_tag = -1;
+    repeat (count) ring_tx.push_back(entry);
+  endtask
+
+  // ring reset ending between another slice's write header and its data word
+  // The data word looks like a read of the status register with hops 0, so a
+  // slice that decoded it would answer with a tag that no request holds. The
+  // request for this slice enters at the sixth edge after the rise or later,
+  // after the ring reset has ended on either edge.
+  task automatic foreign_data_reset();
+    for (int header_edge = 3; header_edge <= 6; header_edge++) begin
+      ring_response_t r;
+      bit got;
+      int tag;
+      int stray_tag;
+      tag = take_tag();
+      stray_tag = (tag + 4) % 8;
+      tag_optional[stray_tag] = 0;
+      ring_cycles(2);
+      #0.4ns;
+      ring_rst_n = 0;
+      ring_tx.delete();
+      ring_cycles(4);
+
+      // queue the header for edge header_edge, its data word and the request
+      ring_idle(header_edge - 2);
+      ring_send(KIND_WRITE, 2, 5, 'h0201, ring_header(KIND_READ, 0, stray_tag, 'h0218), 0);
+      if (header_edge + 2 < 6) ring_idle(6 - header_edge - 2);
+      ring_send(KIND_READ, 0, tag, 'h0201, 0, 4);
+      #0.3ns;
+      ring_rst_n = 1;
+      ring_await(tag, r, got);
+      if (!got || r.kind != KIND_READ_DATA || r.data != 4096)
+        fail($sformatf("request after another slice's data word answered with kind %0d data %0d", got ? r.kind : -1, r.data));
+      ring_cycles(20);
+      $display("[%0d] ring_reset: ring reset ended next to another slice's write frame, header at edge %0d after the rise",
+               cyc, header_edge);
+    end
+    ring_expect('h0201, 4096, "report window after another slice's data word");
+  endtask
+
+  // ring reset during a queue settings write
+  task automatic settings_write_reset();
+    int olds;
+    int news;
+    olds = 0;
+    news = 0;
+    for (int round = 0; round < 16; round++) begin
+      int q;
+      int tag;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [63:0] value;
+      write_window_t w;
+      q = 40 + round % 8;
+      old_value = set_cur[q];
+      new_value = settings_word(17 + round, 300 + round, round % 7);
+      w.queue = q;
+      w.old_value = old_value;
+      w.new_value = new_value;
+      w.t0 = cyc;
+      w.t1 = 1 << 30;
+      windows.push_back(w);
+      if (windows.size() > 8) void'(windows.pop_front());
+      set_cur[q] = new_value;
+
+      // send the write, then other slices' requests to keep ring_out busy
+      tag = take_tag();
+      tag_optional[tag] = 1;
+      tag_sent_rcyc[tag] = -1;
+      ring_send(KIND_WRITE, 0, tag, q, new_value, 0);
+      tag_waiting[tag] = 0;
+      for (int i = 0; i < 12; i++) ring_send(KIND_READ, 1 + i % 4, i % 8, 'h0217, 0, 0);
+      while (tag_sent_rcyc[tag] < 0) @(negedge ring_clk);
+      ring_cycles(round / 2);
+      #((round % 2) ? 1.5ns : 0.4ns);
+      ring_rst_n = 0;
+      ring_tx.delete();
+      ring_cycles(4);
+      #0.3ns;
+      ring_rst_n = 1;
+      ring_cycles(12);
+      tag_optional[tag] = 0;
+      ring_rx.delete();
+
+      // read back the old or the new value
+      ring_read(q, value);
+      if (value[31:0] == new_value) news++;
+      else if (value[31:0] == old_value) olds++;
+      else fail($sformatf("queue %0d settings read 0x%08h after a ring reset during their write, old 0x%08h, new 0x%08h",
+                          q, value[31:0], old_value, new_value));
+      windows[windows.size() - 1].new_value = value[31:0];
+      windows[windows.size() - 1].t1 = cyc;
+      set_cur[q] = value[31:0];
+    end
+    $display("[%0d] ring_reset: ring reset during 16 settings writes, %0d kept the old value, %0d took the new one", cyc, olds, news);
   endtask
 
   // error correction
@@ -2121,8 +2753,87 @@ module tomura_qm_tb;
       fail($sformatf("%s: %0d requests taken in %0d cycles", what, deq_transfers - count_start, span));
   endtask
 
+  function automatic string bank_free_text();
+    int free [4];
+    for (int b = 0; b < 4; b++) free[b] = 2048;
+    for (int p = 0; p < POINTERS; p++) if (outstanding[p]) free[p / 2048]--;
+    return $sformatf("%0d %0d %0d %0d", free[0], free[1], free[2], free[3]);
+  endfunction
+
+  task automatic measure_rates(string what, int span);
+    int enq_start;
+    int deq_start;
+    int none_start;
+    int enq_count;
+    int deq_count;
+    enq_start = enq_transfers;
+    deq_start = deq_transfers;
+    none_start = none_responses;
+    cycles(span);
+    enq_count = enq_transfers - enq_start;
+    deq_count = deq_transfers - deq_start;
+    $display("[%0d] bank_conflict: %s, %0d descriptors and %0d requests taken in %0d cycles, %0d empty responses, free by bank %s",
+             cyc, what, enq_count, deq_count, span, none_responses - none_start, bank_free_text());
+    if (enq_count * 1000 < 950 * span) fail($sformatf("%s: %0d descriptors taken in %0d cycles", what, enq_count, span));
+    if (deq_count * 1000 < 950 * span) fail($sformatf("%s: %0d requests taken in %0d cycles", what, deq_count, span));
+  endtask
+
+  // seven egress ports paused, the eighth moving a cell in and out every cycle
+  task automatic paused_ports();
+    int held;
+    int short_start;
+    short_start = pointer_short;
+    for (int q = 0; q < 56; q++) set_queue(q, 8, 16383, 5);
+    gen_on = 1;
+    gen_rate = 100;
+    gen_rotate = 0;
+    gen_q_low = 0;
+    gen_q_high = 55;
+    gen_single_pct = 50;
+    gen_max_bytes = 1500;
+    gen_ecn_pct = 0;
+    deq_policy = 0;
+    $display("[%0d] bank_conflict: filling the 56 queues of seven paused ports at alpha 4", cyc);
+    do begin
+      held = outstanding_count;
+      cycles(500);
+    end while (outstanding_count - held > 10);
+    gen_on = 0;
+    wait_quiet();
+    $display("[%0d] bank_conflict: %0d cells held, U %0d, free by bank %s", cyc, outstanding_count, shared_now(), bank_free_text());
+
+    // give each queue of the eighth port a backlog within its reserve
+    for (int i = 0; i < 14; i++)
+      for (int q = 56; q < 64; q++) push_packet(q, 256, 0, new_flow());
+    wait_quiet();
+
+    // one descriptor and one request every cycle on the eighth port
+    egress_delay_min = 4;
+    egress_delay_max = 4;
+    gen_rotate = 1;
+    gen_rotate_next = 0;
+    gen_q_low = 56;
+    gen_q_high = 63;
+    gen_single_pct = 100;
+    deq_policy = 5;
+    deq_rotate_next = 0;
+    deq_rate = 100;
+    deq_q_low = 56;
+    deq_q_high = 63;
+    gen_on = 1;
+    cycles(20);
+    measure_rates("eighth port, first 1000 cycles", 1000);
+    measure_rates("eighth port, second 1000 cycles", 1000);
+    gen_on = 0;
+    deq_policy = 0;
+    wait_quiet();
+    if (pointer_short != short_start)
+      fail($sformatf("%0d cells of admitted packets found no free pointer with seven ports paused", pointer_short - short_start));
+    check_status_registers("seven ports paused");
+  endtask
+
   task automatic run_bank_conflict();
-    max_cycles = 16000;
+    max_cycles = 40000;
     for (int q = 0; q < 16; q++) set_queue(q, 400, 16383, 3);
     gen_on = 1;
     gen_q_low = 0;
@@ -2161,6 +2872,7 @@ module tomura_qm_tb;
     drain_all();
     $display("[%0d] bank_conflict: deq_ready low %0d cycles in all", cyc, deq_low_cycles);
     check_status_registers("bank_conflict");
+    paused_ports();
   endtask
 
   initial begin
