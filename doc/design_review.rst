@@ -227,7 +227,8 @@ and only their rule was missing from the specification.
        ``ptr_`` response, so ``cell_`` follows ``ptr_`` by at least 5 cycles.
        The specification now states that gap as the buffer block's and the
        mirror side's write deadline.
-     - assertion in every testbench run
+     - assertion in every testbench run, and the directed case in run
+       ``one_queue``
    * - R20
      - Large packets to empty queues pass the old exhaustion test while the
        free pointers are what other queues' reserves and the mirror pool
