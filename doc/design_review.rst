@@ -192,10 +192,11 @@ table gives what changed and what covers it.
      - testbench run ``admission``
 
 A second review of the plan, again from the plan and the requirements alone,
-found six more cases. Each was turned into a directed test or assertion and
-run on the design of the time. Four were faults and were fixed in the RTL, the
-specification and the reference model. Two were already handled by the design,
-and only their rule was missing from the specification.
+found six more cases. Four were faults of the design and were fixed in the
+RTL, the specification and the reference model. Two were already handled by
+the design, and only their rule was missing from the specification. Each case
+now has a directed test or an assertion in the testbench, which passes on the
+fixed design.
 
 .. list-table::
    :header-rows: 1
