@@ -145,6 +145,7 @@ module tomura_qm_tb;
 
   // pointer ages on the cell port
   int monitor_edge = 0;
+  bit reset_acted = 0;
   int handed_edge [POINTERS];
   bit handed_live [POINTERS];
   bit handed_cleared = 0;
@@ -160,8 +161,11 @@ module tomura_qm_tb;
       rst_high_edges = 0;
     end
 
+    // judge no output before the first core reset has taken effect
+    if (!rst_n && rst_low_edges >= 3) reset_acted = 1;
+
     // check the age of every dequeued pointer
-    if (cell_valid === 1'b1 && cell_none === 1'b0) begin
+    if (reset_acted && cell_valid === 1'b1 && cell_none === 1'b0) begin
       if (!handed_live[cell_ptr])
         fail($sformatf("cell_ptr 0x%0h on the cell port has no ptr response since its last release", cell_ptr));
       else if (monitor_edge - handed_edge[cell_ptr] < PTR_LATENCY)
@@ -178,7 +182,7 @@ module tomura_qm_tb;
     end
 
     // check that a drop report comes with its kept first cell
-    if (drop_valid === 1'b1 && !(ptr_valid === 1'b1 && ptr_discard === 1'b0 && drop_ptr === ptr_cell))
+    if (reset_acted && drop_valid === 1'b1 && !(ptr_valid === 1'b1 && ptr_discard === 1'b0 && drop_ptr === ptr_cell))
       fail($sformatf("drop report of pointer 0x%0h without its ptr response in the same cycle (ptr_valid %0b ptr_discard %0b ptr_cell 0x%0h)",
                      drop_ptr, ptr_valid, ptr_discard, ptr_cell));
 
@@ -932,6 +936,10 @@ module tomura_qm_tb;
     int t;
     bit reset_now;
     t = cyc;
+
+    // judge no output before the first core reset has taken effect
+    if (!rst_n && rst_low_edges >= 3) reset_acted = 1;
+    if (!reset_acted) return;
 
     // resets
     // A core reset takes effect at the second or third edge after rst_n falls,
