@@ -92,6 +92,22 @@ Runs
      - 4 edges
      - 0 router, 0 deck
      - 9,597
+   * - route-4
+     - GDS, whole sign-off
+     - 55.4
+     - 0
+     - 8.1 (func), 8.1 (shift)
+     - 7 edges
+     - 0 router, 0 deck
+     - 10,089
+   * - eco900-1
+     - timing ECO at 1,111 ps, whole sign-off
+     - 18.8
+     - 0
+     - 8.1 (func), 8.1 (shift)
+     - unchanged
+     - 0 router, 0 deck
+     - 10,089
 
 For placement runs, slack is at the slow corner with ideal clocks and wires
 estimated from the placement, at 1,156 ps, and hold is at the slow corner
