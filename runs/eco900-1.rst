@@ -48,6 +48,17 @@ One threshold swap closed it, and no hold end missed in either mode.
 
 ``make eco-equiv`` proves the round's netlist equal to the base revision's final
 netlist, with ``scan_en`` held at 0.
+
 The same job on a copy of that netlist with one AND2x2 (``_056761_``) swapped for
 an OR2x2 ends ``NOT-EQUIVALENT (exit 1)`` and names the swapped cell, so the
 check is seen to fail on a wrong netlist.
+
+The stepping's whole sign-off ran through ``make signoff SIGNOFF_ARGS=--record``
+on commit a75ca81, after the base revision's, with the configuration
+``tomura_qm_900`` (func at 1,111 ps, the frozen table against the base DEF,
+the goals on the period, the die area and the share of added or moved cells).
+Its verdict is ``SIGNOFF PASS`` with 29 checks passed. Setup holds by +18.8 ps at SS and hold by +8.1 ps at FF,
+and the frozen check finds ports, logic, clock tree, pins, pin order and
+outline unchanged, with 0 cells added or moved. The static drop is 2.30% and the
+power at the workload 79.2 mW. The verdict lines are in
+``runs/reports/eco900-1-signoff.txt``.
