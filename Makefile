@@ -27,7 +27,7 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets views views-900 view-corner clock-report signoff signoff-900 report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
+.PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets views views-900 view-corner clock-report signoff signoff-900 exception-report exception-mode report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
 
 all: place
 
@@ -143,6 +143,16 @@ signoff: $(FINAL)/$(TOP).gds
 signoff-900: $(ECO)/$(TOP).gds
 	$(MAKE) eco-equiv eco-targets
 	signoff run signoff/$(TOP)_900.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900
+
+# Endpoints that each timing exception covers on the routed block, in both modes
+exception-report: $(FINAL)/$(TOP).gds
+	$(MAKE) exception-mode EXCEPTION_MODE=func
+	$(MAKE) exception-mode EXCEPTION_MODE=shift
+exception-mode: export REPORT_DB := $(FINAL)/$(TOP).odb
+exception-mode: export REPORT_MODE = $(EXCEPTION_MODE)
+exception-mode:
+	$(call run_layout,scripts/exception_report.tcl,$(FINAL)/exceptions_$(EXCEPTION_MODE).txt)
+	sed -n '/^Exceptions/,/^Hold WNS/p' $(FINAL)/exceptions_$(EXCEPTION_MODE).txt
 
 # Placement report and picture
 report: $(PLACED_DEF)

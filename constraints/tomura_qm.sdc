@@ -16,6 +16,14 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] tomura_qm_common.sdc]
 
+# In this mode (scan_mode 0) both reset pins reach only the asynchronous pins of their synchronizers' cleared pairs,
+# which two more flops resynchronize in both directions. They get no input delay. Bound each to its own domain's
+# period and drop hold, since both edges are resynchronized.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
+set_false_path -hold -from [get_ports ring_rst_n]
+
 # Port budgets as shares of the period, from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]

@@ -37,11 +37,3 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# Both reset pins reach only the asynchronous pins of their synchronizers' cleared pairs, which two more flops
-# resynchronize in both directions, and in scan mode the bypass cells. They get no input delay. Bound each to its
-# own domain's period and drop hold, since both edges are resynchronized.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
-set_false_path -hold -from [get_ports ring_rst_n]

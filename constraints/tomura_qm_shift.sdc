@@ -11,6 +11,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Hold test mode on because shift runs with the reset bypass. scan_en stays free so that its tree is timed.
 set_case_analysis 1 [get_ports scan_mode]
 
+# In scan mode each bypass cell passes its reset pin straight to the synchronized reset, which reaches every
+# reset register without a synchronizer. The test protocol holds both resets inactive (high) from before the
+# first shift until after the last capture, so both pins are constants in this mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
 source [file join [file dirname [info script]] tomura_qm_common.sdc]
 
 # Port budgets at 40% of the shift period

@@ -39,6 +39,7 @@ unset_case_analysis [get_ports scan_en]
 read_sdc $shift_sdc_file
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
 set clk_period $stepping_period
 unset ring_period
 read_sdc $sdc_file

@@ -31,6 +31,7 @@ unset_case_analysis [get_ports scan_en]
 read_sdc $shift_sdc_file
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
 unset clk_period ring_period
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

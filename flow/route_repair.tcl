@@ -43,6 +43,7 @@ read_sdc $shift_sdc_file
 set_propagated_clock [all_clocks]
 report_check_types -max_slew -max_capacitance -violators
 repair_design -case_ports -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
 unset clk_period ring_period
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -42,12 +42,6 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan mode each synchronized reset follows its pin through the bypass cell, so the tester drives the resets directly"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
