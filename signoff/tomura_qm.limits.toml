@@ -90,3 +90,8 @@ max = 5
 [[goal]]
 figure = "bench_cell_latency_cycles"
 max = 6
+
+# Outline at 52% utilization of the frozen netlist (315.954 by 186.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 58863

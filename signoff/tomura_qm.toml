@@ -6,11 +6,6 @@ synth = "build/synth/tomura_qm.v"
 def = "build/final/tomura_qm.def"
 gds = "build/final/tomura_qm.gds"
 
-# Outline of the frozen floorplan, 315.954 by 186.3 um
-[[goal]]
-figure = "die_area_um2"
-max = 58863
-
 [[mode]]
 name = "func"
 sdc = ["constraints/tomura_qm.sdc"]

@@ -12,11 +12,6 @@ start = "build/final/tomura_qm.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the stepping may only resize cells, swap thresholds and add buffers on the signed-off base layout"
 
-# Outline of the frozen floorplan, 315.954 by 186.3 um
-[[goal]]
-figure = "die_area_um2"
-max = 58863
-
 [[goal]]
 figure = "period_clk_ns"
 max = 1.111
