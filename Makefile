@@ -27,7 +27,7 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets views views-900 view-corner clock-report signoff signoff-900 exception-report exception-mode report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
+.PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets route-targets views views-900 view-corner clock-report signoff signoff-900 exception-report exception-mode report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
 
 all: place
 
@@ -43,6 +43,7 @@ LOGS := $(BUILD)/logs
 FLOW_COMMON := flow/settings.tcl
 $(FLOW)/2_floorplan.odb: $(call stamps,flow/floorplan.tcl flow/macros.tcl flow/memories.tcl $(FLOW_COMMON) $(SYNTH_NETLIST))
 	$(call run_layout,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
+$(FLOW)/sizing.txt: $(FLOW)/2_floorplan.odb ;
 $(FLOW)/3_pins.odb: $(call stamps,flow/pins.tcl flow/memories.tcl flow/south_pins.csv $(FLOW_COMMON) $(FLOW)/2_floorplan.odb)
 	$(call run_layout,flow/pins.tcl,$(LOGS)/3_pins.log)
 $(FLOW)/4_pdn.odb: $(call stamps,flow/pdn.tcl $(FLOW_COMMON) $(FLOW)/3_pins.odb)
@@ -110,7 +111,13 @@ eco-targets: export REPORT_DB := $(ECO)/$(TOP).odb
 eco-targets: export REPORT_CLK_PERIOD := 1111
 eco-targets: $(ECO)/$(TOP).gds
 	$(call run_layout,scripts/report_place.tcl,$(ECO)/report.txt)
-	python3 scripts/check_targets.py $(ECO)/report.txt
+	python3 scripts/check_targets.py $(ECO)/report.txt --sizing $(FLOW)/sizing.txt
+
+# Targets of the routed base block
+route-targets: export REPORT_DB := $(FINAL)/$(TOP).odb
+route-targets: $(FINAL)/$(TOP).gds
+	$(call run_layout,scripts/report_place.tcl,$(FINAL)/report.txt)
+	python3 scripts/check_targets.py $(FINAL)/report.txt --sizing $(FLOW)/sizing.txt
 
 # Hand-off views of both revisions: GDS, LEF, Liberty for each corner (each in a session of its
 # own), netlist, SPEF and SDC
@@ -136,7 +143,7 @@ clock-report: $(FLOW)/9_cts.odb
 # The stepping's sign-off follows even when the base fails, so that both verdicts are on record.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff: $(FINAL)/$(TOP).gds
-	$(MAKE) report clock-report targets scan-check xcheck
+	$(MAKE) report clock-report targets route-targets scan-check xcheck
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP); base=$$?; \
 	    $(MAKE) signoff-900; stepping=$$?; exit $$((base || stepping))
 
@@ -187,7 +194,7 @@ function:
 
 # Targets that sign-off does not measure
 targets: $(PLACED_DEF)
-	python3 scripts/check_targets.py $(BUILD)/place/report.txt $(if $(wildcard $(BUILD)/cts/clock_report.txt),--clock-report $(BUILD)/cts/clock_report.txt)
+	python3 scripts/check_targets.py $(BUILD)/place/report.txt --sizing $(FLOW)/sizing.txt $(if $(wildcard $(BUILD)/cts/clock_report.txt),--clock-report $(BUILD)/cts/clock_report.txt)
 
 # Reference model and the target check's own test
 model-test:

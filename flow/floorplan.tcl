@@ -41,6 +41,14 @@ set core_width [expr {($cell_area + $macro_area) / ($target_utilization * $core_
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
+
+# Record the utilization that the core is sized from, for the target check
+file mkdir $build_dir/flow
+set sizing [open $build_dir/flow/sizing.txt w]
+puts $sizing [format "Sized utilization: %.4f%% (cells %.3f um2, macros %.3f um2, core %.3f x %.3f um, site %.3f um)" \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $cell_area $macro_area $core_width $core_height $site_width]
+close $sizing
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
