@@ -27,7 +27,7 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets route-targets views views-900 view-corner clock-report signoff signoff-900 exception-report exception-mode report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
+.PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets eco-report route-targets views views-900 view-corner clock-report signoff signoff-900 exception-report exception-mode report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
 
 all: place
 
@@ -149,7 +149,13 @@ signoff: $(FINAL)/$(TOP).gds
 
 signoff-900: $(ECO)/$(TOP).gds
 	$(MAKE) eco-equiv eco-targets
-	signoff run signoff/$(TOP)_900.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900
+	signoff run signoff/$(TOP)_900.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900; status=$$?; \
+	    $(MAKE) eco-report ECO_SIGNOFF=--signoff=$(BUILD)/signoff/$(TOP)_900/report.json && exit $$status
+
+# The stepping round's figures and every instance that it touched
+eco-report: $(ECO)/$(TOP).gds
+	python3 scripts/eco_report.py $(LOGS)/13_eco900.log $(ECO)/changes.csv $(ECO_SIGNOFF) > $(ECO)/round1_report.txt; \
+	    status=$$?; head -12 $(ECO)/round1_report.txt; tail -n +13 $(ECO)/round1_report.txt | grep FAIL; exit $$status
 
 # Endpoints that each timing exception covers on the routed block, in both modes
 exception-report: $(FINAL)/$(TOP).gds
@@ -198,7 +204,7 @@ targets: $(PLACED_DEF)
 
 # Reference model and the target check's own test
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py
+	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py
 
 # The test command of continuous integration
 ci: function ci-flow report targets scan-check xcheck model-test

@@ -26,6 +26,17 @@ puts [format "Before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}] $cells_before]
 
+# Hold the macros: fixed in place and untouchable by the repairs below
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        lappend macros [$inst getName]
+    }
+}
+set_dont_touch [get_cells $macros]
+puts "Macros held: [llength $macros]"
+
 # Repair setup by threshold swaps, sizes and buffers only. No logic is rebuilt, no gate is
 # copied and no cell is taken out, so the netlist stays provably equal to the frozen one.
 eco_open
@@ -56,6 +67,12 @@ puts [format "ECO round 1: %d cells added or moved, %.2f%% of %d" $touched \
     [expr {100.0 * $touched / $cells_before}] $cells_before]
 if {$markers > 0} {
     error "eco: $markers DRC markers left"
+}
+foreach name $macros {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        error "eco: macro $name lost its fixed place"
+    }
 }
 
 # Time the result on newly extracted wires

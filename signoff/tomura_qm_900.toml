@@ -10,7 +10,9 @@ gds = "build/eco900/tomura_qm.gds"
 [frozen]
 start = "build/final/tomura_qm.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the stepping may only resize cells, swap thresholds and add buffers on the signed-off base layout"
+# Signal routing ends at M7, so these carry the power grid alone
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the stepping may only resize cells, swap thresholds and add buffers on the signed-off base layout, and keeps its power grid"
 
 [[goal]]
 figure = "period_clk_ns"
