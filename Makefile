@@ -27,7 +27,7 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets eco-report route-targets views views-900 view-corner clock-report signoff signoff-900 exception-report exception-mode report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
+.PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets eco-report route-targets views views-900 views-update view-corner view-constraints clock-report clock-report-routed signoff signoff-900 exception-report exception-mode report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
 
 all: place
 
@@ -120,11 +120,15 @@ route-targets: $(FINAL)/$(TOP).gds
 	python3 scripts/check_targets.py $(FINAL)/report.txt --sizing $(FLOW)/sizing.txt
 
 # Hand-off views of both revisions: GDS, LEF, Liberty for each corner (each in a session of its
-# own), netlist, SPEF and SDC
+# own), netlist, SPEF, and the sign-off constraints of both modes
 VIEW_CORNERS := SS TT FF
-export VIEW_DB VIEW_DIR VIEW_CORNER VIEW_CLK_PERIOD
+VIEW_MODES := func shift
+export VIEW_DB VIEW_DIR VIEW_CORNER VIEW_CLK_PERIOD VIEW_MODE
 write_views = $(foreach corner,$(VIEW_CORNERS),$(MAKE) view-corner VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_CORNER=$(corner) $(3) &&) \
-    cp $(4) $(2)/$(TOP).gds && ls $(2)
+    $(foreach mode,$(VIEW_MODES),$(MAKE) view-constraints VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_MODE=$(mode) $(3) &&) \
+    cp $(4) $(2)/$(TOP).gds && \
+    python3 scripts/liberty_ports.py $(foreach corner,$(VIEW_CORNERS),$(2)/$(TOP)_$(corner).lib) --constant scan_en scan_mode \
+        > $(2)/port_arcs.txt && tail -1 $(2)/port_arcs.txt || { grep FAIL $(2)/port_arcs.txt; false; }
 views: $(FINAL)/$(TOP).gds
 	$(call write_views,$(FINAL)/$(TOP).odb,$(BUILD)/views,,$(FINAL)/$(TOP).gds)
 views-900: $(ECO)/$(TOP).gds
@@ -132,23 +136,36 @@ views-900: $(ECO)/$(TOP).gds
 view-corner:
 	$(call run_layout,flow/views.tcl,$(VIEW_DIR)/views_$(VIEW_CORNER).log)
 	tail -1 $(VIEW_DIR)/views_$(VIEW_CORNER).log
+view-constraints:
+	$(call run_layout,flow/view_constraints.tcl,$(VIEW_DIR)/constraints_$(VIEW_MODE).log)
+	tail -1 $(VIEW_DIR)/constraints_$(VIEW_MODE).log
 
-# Clock skew and insertion delay at the port registers
+# Copy the built LEF and Liberty of both revisions into views/, where sign-off holds them to each new build
+views-update: views views-900
+	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_*.lib views/base/
+	cp $(BUILD)/views900/$(TOP).lef $(BUILD)/views900/$(TOP)_*.lib views/stepping/
+
+# Clock skew and insertion delay at the port registers, after the tree and on the routed block
 clock-report: $(FLOW)/9_cts.odb
 	$(call run_layout,scripts/clock_report.tcl,$(BUILD)/cts/clock_report.txt)
 	sed -n '/^Clock report/,$$p' $(BUILD)/cts/clock_report.txt
+clock-report-routed: export REPORT_DB := $(FINAL)/$(TOP).odb
+clock-report-routed: export REPORT_SPEF := $(FINAL)/$(TOP).spef
+clock-report-routed: route-targets
+	$(call run_layout,scripts/clock_report.tcl,$(FINAL)/clock_report.txt)
+	sed -n '/^Clock report/,$$p' $(FINAL)/clock_report.txt
 
 # Whole sign-off of the routed block, after the project's own checks. The run
 # writes to its own folder, which it empties first.
 # The stepping's sign-off follows even when the base fails, so that both verdicts are on record.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff: $(FINAL)/$(TOP).gds
-	$(MAKE) report clock-report targets route-targets scan-check xcheck
+	$(MAKE) report clock-report targets route-targets clock-report-routed exception-report scan-check xcheck views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP); base=$$?; \
 	    $(MAKE) signoff-900; stepping=$$?; exit $$((base || stepping))
 
 signoff-900: $(ECO)/$(TOP).gds
-	$(MAKE) eco-equiv eco-targets
+	$(MAKE) eco-equiv eco-targets views-900
 	signoff run signoff/$(TOP)_900.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900; status=$$?; \
 	    $(MAKE) eco-report ECO_SIGNOFF=--signoff=$(BUILD)/signoff/$(TOP)_900/report.json && exit $$status
 
@@ -204,7 +221,7 @@ targets: $(PLACED_DEF)
 
 # Reference model and the target check's own test
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py
+	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_liberty_ports.py
 
 # The test command of continuous integration
 ci: function ci-flow report targets scan-check xcheck model-test

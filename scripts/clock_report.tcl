@@ -5,6 +5,9 @@ set input_db $build_dir/flow/9_cts.odb
 if {[info exists ::env(REPORT_STAGE)]} {
     set input_db $build_dir/flow/$::env(REPORT_STAGE).odb
 }
+if {[info exists ::env(REPORT_DB)]} {
+    set input_db $::env(REPORT_DB)
+}
 set corners {SS FF}
 source flow/load.tcl
 set ::clock_tree_built 1

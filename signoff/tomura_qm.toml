@@ -14,6 +14,15 @@ sdc = ["constraints/tomura_qm.sdc"]
 name = "shift"
 sdc = ["constraints/tomura_qm_shift.sdc"]
 
+# Hand-off views, built by make views
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/views/*.lib"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["rtl/models/fakeram7_2048x39.sv"]

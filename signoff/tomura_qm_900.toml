@@ -31,6 +31,16 @@ vars = { clk_period = "1111" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/tomura_qm_shift.sdc"]
+
+# Hand-off views, built by make views-900
+[[rebuilt]]
+committed = "views/stepping/*.lef"
+built = "build/views900/*.lef"
+
+[[rebuilt]]
+committed = "views/stepping/*.lib"
+built = "build/views900/*.lib"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["rtl/models/fakeram7_2048x39.sv"]
