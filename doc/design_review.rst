@@ -270,3 +270,55 @@ fixed design.
        those cells are discarded. The specification and the reference model
        now say so.
      - testbench run ``core_reset``
+
+A reading of the constraints, flow scripts, run records and layout picture of
+the first signed-off layout (runs route-4 and eco900-1) found four more cases.
+None of them is a fault of the RTL. Each was fixed at its cause in the
+constraints, the target script, the stepping's sign-off configuration or the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R24
+     - The reset pins got a one-period bound and no hold check in every mode,
+       since both edges are resynchronized. In mode ``shift`` each reset
+       bypass passes its pin straight to the synchronized reset, so
+       ``rst_n`` reached 4,334 endpoints and ``ring_rst_n`` 228 without a
+       synchronizer and without a hold check. A tester that moved a reset
+       pin during shift would have had no timing behind it.
+     - medium
+     - The bound and the dropped hold stay in mode ``func``, where the reason
+       holds. In ``shift`` the test protocol holds both pins high through
+       shift and capture, and the mode holds them at 1 by case analysis. The
+       integration notes give the protocol.
+     - the exception report (``scripts/exception_report.tcl``) on the routed
+       block in both modes, before and after, and the sign-off run
+   * - R25
+     - The utilization check accepted 52% within 4 points on the routed
+       block, a tolerance that the specification does not give, so an
+       outline sized from a wrong cell area could pass.
+     - low
+     - The plan defines the figure that the outline is sized from (the
+       synthesized cells, each plain flop at its scan twin's area, and the
+       macros, over the core). The floorplan records it, and the target
+       script holds it to 52% within one site column and reports the routed
+       figure and its growth beside it.
+     - the target script's tests, which fail on a sized figure above 52% and
+       on one more than a column below
+   * - R26
+     - The stepping's frozen table did not name the power grid, which the
+       requirements freeze after the 865 MHz sign-off, so an ECO that
+       touched the grid would still pass.
+     - medium
+     - The stepping's sign-off compares V7, M8, V8 and M9, which carry the
+       grid alone, with the base layout. The round holds the macros fixed
+       by script and stops if one loses its fixed place.
+     - the stepping's sign-off run (frozen check), and the round's report of
+       touched instances

@@ -12,7 +12,7 @@ lies against the south edge. One cell enqueues and one cell dequeues in every
 cycle, to any queue and back to back on one queue, which is 1.84 Tb/s at
 900 MHz.
 
-The block is built in ASAP7 as one flat level, ``tomura_qm``, of about 50,000
+The block is built in ASAP7 as one flat level, ``tomura_qm``, of about 56,000
 cells and 11 SRAM macros. The base revision runs at 865 MHz. The stepping
 reaches 900 MHz by timing ECO on the frozen base database, so all paths are
 designed for 1,111 ps from the start. What you see at the ports and registers
@@ -64,9 +64,16 @@ and cancels the operations that the crossing had started.
 Mode       Purpose             Clocks                    Case analysis
 =========  ==================  ========================  ==================================
 ``func``   functional timing   ``clk``, ``ring_clk``     ``scan_en`` = 0, ``scan_mode`` = 0
-``shift``  scan shift          both clock ports at       ``scan_mode`` = 1, ``scan_en``
-                               100 MHz                   timed as an input
+``shift``  scan shift          both clock ports at       ``scan_mode`` = 1, ``rst_n`` = 1,
+                               100 MHz                   ``ring_rst_n`` = 1, ``scan_en``
+                                                         timed as an input
 =========  ==================  ========================  ==================================
+
+In ``shift`` each reset bypass passes its pin straight to the synchronized
+reset, so a reset pin would reach every reset register without a
+synchronizer. The test protocol holds both reset pins high from before the
+first shift until after the last capture, and the mode holds them there by
+case analysis. The integration notes give the protocol.
 
 Capture runs on the functional clocks and is covered by ``func``. Setup is
 timed at SS (0.63 V, 100 C), hold at SS and FF, and power at TT. Each clock
@@ -370,10 +377,11 @@ described under Floorplan cut the loop's wire to about 140 um. These figures
 rest on the macros' typical view and are estimates.
 
 The stepping may only resize cells, swap Vt and add buffers, on at most 3% of
-the instances (about 1,500 of 50,000) and with no new flops. The base revision
+the placed instances (about 2,240 of the frozen layout's 74,712, tap cells
+included, in run route-4) and with no new flops. The base revision
 therefore closes all paths at 1,111 ps by structure and keeps its SLVT share
-near 15%, well below the 28% cap that holds in both revisions, so that the
-ECO has Vt swaps left to spend.
+low (3.2% in run route-4), well below the 28% cap that holds in both
+revisions, so that the ECO has Vt swaps left to spend.
 
 Floorplan
 ---------
@@ -382,48 +390,57 @@ The outline is a rectangle whose height is set by the link banks standing
 upright. Rows are 0.27 um high.
 
 * height = 618 rows for the link bank (166.6 um rounded up) + 56 rows of south
-  band for port registers and pin access = 674 rows = 182.0 um
+  band for port registers and pin access = 674 rows = 181.98 um
 * macro area = 4 x 3,387.0 + 4 x 1,404.5 + 702.2 + 2 x 234.1 = 20,336 um2
-* core area = (cell area + macro area) / 0.52 = (9,000 + 20,336) / 0.52 =
-  56,415 um2
-* width = 56,415 / 182.0 = about 310 um
+* cell area = 9,149 um2, the synthesized netlist of the frozen RTL (55,720
+  cells, run rtl-freeze) with each plain flop counted at its scan twin's area
+* width = (9,149 + 20,336) / (0.52 x 181.98) = 311.58 um, rounded up to whole
+  sites of 0.054 um = 311.634 um
+* core = 311.634 x 181.98 um = 56,711 um2, and the die, with a margin of
+  2.16 um on each side, 315.954 x 186.3 um = 58,862 um2
 
-Utilization counts standard-cell and macro area over the core, with each flop
-at the size of its scan twin. The die adds a margin of 2.16 um on each side.
-The cell area of 9,000 um2 is an estimate, about 0.18 um2 for each of 50,000
-cells, to be replaced by the first synthesis. Synthesis of the full RTL gives
-51,282 cells, 12,164 of them registers, and 7,426 um2 of standard cells. Scan
-flops and setup repair raise that to 9,177 um2 after placement (run place-6),
-so the estimate holds and the core stays at 305 by 182 um. When the cell area
-changes, you recompute the width from it with the same formula.
+Utilization is the standard-cell and macro area over the core area. The
+figure that the outline is sized from counts the synthesized netlist, each
+plain flop at its scan twin's area, and the macros. For the frozen netlist it
+is 51.992%. Because the width is rounded up to whole sites, it lies below 52%
+by less than one site column (0.009 points). The floorplan step writes it to
+``build/flow/sizing.txt``, and the target script fails when it leaves that
+window. Placement, the clock trees, hold buffers, repair and the tap cells then
+add area that the sizing does not count, so the routed block reaches 54.1%
+(run route-4), 2.1 points above the sized figure. The target script reports
+that figure and its growth beside the sized one. The outline joined the
+locked limits at RTL freeze as a die area of at most 58,863 um2. When the cell
+area changes, the width is recomputed from it with the same formula.
 
 From west to east the core is cut into five regions.
 
 ======  ============  ==========================================  ===============================
 Region  Width         Contents                                    South pins
 ======  ============  ==========================================  ===============================
-1       about 99 um   free-list banks upright in a row of four    ``rel_``, ``enq_``, ``ptr_``
+1       98.9 um       free-list banks upright in a row of four    ``rel_``, ``enq_``, ``ptr_``
                       along the north, pin edges facing in pairs
                       across two channels that hold the
                       free-list logic. Enqueue pipeline and
                       allocator below them.
-2       about 61 um   link banks 0 and 1, pin edges facing one
+2       60.7 um       link banks 0 and 1, pin edges facing one
                       channel
-3       about 45 um   queue state, dequeue and the next-head      ``deq_``, ``cell_``, ``qstat_``
+3       50.3 um       queue state, dequeue and the next-head      ``deq_``, ``cell_``, ``qstat_``
                       loop, between banks 1 and 2
-4       about 61 um   link banks 2 and 3, pin edges facing one
+4       60.7 um       link banks 2 and 3, pin edges facing one
                       channel
-5       about 45 um   flow cache and counter macros along the     ``drop_``, ``ring_``
+5       41.1 um       flow cache and counter macros along the     ``drop_``, ``ring_``
                       north, drop reporting, counters,
                       configuration and ring node
 ======  ============  ==========================================  ===============================
 
 Region 1 is 4 x 16.72 = 67 um of macros, two 12 um channels and a 4 um gap
 behind each pair. Regions 2 and 4 are 2 x 20.33 = 41 um of macros and one
-20 um channel each. Regions 3 and 5 share what remains. Region 5 needs at
-least 45 um for its macros (16.72 + 2 x 8.36 and two 6 um gaps). All macros
-stand against the north edge of the core, so the south band runs unbroken
-under them.
+20 um channel each. Regions 3 and 5 share the remaining 91.4 um, 55% of it to
+region 3 (the floorplan setting ``state_share``). Region 5 needs at least
+35 um for its macros (the flow cache of 16.72 um, a 6 um gap and the two
+counter files of 8.36 um stacked in one column). All macros stand against the
+north edge of the core, so the south band runs unbroken under them. These
+widths are those of the frozen outline of run route-4.
 
 The pins of each macro lie on one long edge on M4, with the read-data pins at
 one end and the address and control pins at the other. The macros are turned
@@ -460,8 +477,29 @@ channel, stepping around the tap columns there, because the placer otherwise
 packs the channel's mouth with the link banks' registers and the router leaves
 shorts on M6 in it.
 
-The south edge carries all wide interfaces, 316 pins on M5 (110 below
-region 1, 105 below region 3 and 101 below region 5), in the buffer block's
+The picture of run route-4 (``doc/images/layout.png``) shows where the
+placer puts the logic in this floorplan, which a later area or speed job can
+start from. Region 3 is packed from the south band to the north edge, and
+global routing ends with 7 gcell edges over the adjusted capacity between
+link banks 1 and 2. The queue state, dequeue and next-head loop are the
+largest group of registers, and their nets run to the address and read pins
+at the south ends of all four link banks and to the 64 ``qstat_`` pins, so the
+placer keeps them between the banks. Their region is 50.3 um wide because
+``state_share`` gives it 55% of the width that it shares with region 5.
+Region 5 holds only the drop reporting, counters, configuration and ring
+node, which the placer pulls north to the pins of the flow cache and the
+counter files, so the south two-thirds of region 5 stays nearly empty. In
+region 1 the free-list logic, the allocator and the enqueue pipeline sit 50 to
+90 um north of their pins, against the read-data and write pins at the south
+ends of the free-list banks. A push or pop of the free list is many nets wide,
+while each port is one net to one register, so the placer lets the port nets
+run long and the south half of region 1 stays nearly empty. A larger
+``state_share`` would give region 3 part of the empty space of region 5. No
+such change was tried, because the block closes timing and routing as it
+stands.
+
+The south edge carries all wide interfaces, 318 pins on M5 (110 below
+region 1, 105 below region 3 and 103 below region 5), in the buffer block's
 order, which the pin-order file of the floorplan records. That is about one
 pin per micrometre, so pin access is limited by the port registers in the
 band rather than by tracks. The other edges carry 24 pins.
@@ -469,9 +507,10 @@ band rather than by tracks. The other edges carry 24 pins.
 =========  ==============================================================
 Edge       Pins
 =========  ==============================================================
-north      ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, above region 3
-west       ``scan_in[7:0]``
-east       ``ring_clk``, ``ring_rst_n``, ``scan_in[8]``, ``scan_out[8:0]``
+north      ``clk`` above region 3, ``scan_in[7:0]`` and ``scan_out[7:0]``,
+           each chain's pair above its share of the core
+west       ``rst_n``, ``scan_mode``, ``scan_en``, near the enqueue logic
+east       ``ring_clk``, ``ring_rst_n``, ``scan_in[8]``, ``scan_out[8]``
 =========  ==============================================================
 
 Power grid
