@@ -71,6 +71,11 @@ package qm_tb_pkg;
   } history_t;
 
   typedef struct {
+    int          when;
+    logic [31:0] flow;
+  } drop_event_t;
+
+  typedef struct {
     bit          valid;
     bit          header;
     logic [31:0] data;

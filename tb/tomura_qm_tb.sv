@@ -239,7 +239,7 @@ module tomura_qm_tb;
   // settings model
   logic [31:0] set_cur [64];
   int          pool = 16;
-  int          window = 4096;
+  logic [31:0] window = 4096;
   typedef struct { int queue; logic [31:0] old_value; logic [31:0] new_value; int t0; int t1; } write_window_t;
   write_window_t windows [$];
 
@@ -598,7 +598,7 @@ module tomura_qm_tb;
         int index;
         index = d.flow[7:0];
         cache_busy = last_report_edge == d.when - 1;
-        suppressed = cache_valid[index] && cache_tag[index] == d.flow[31:8] && (d.when - cache_time[index]) < window;
+        suppressed = cache_valid[index] && cache_tag[index] == d.flow[31:8] && 32'(d.when - cache_time[index]) < window;
         can_report = mmin < pool && !cache_busy && !suppressed;
         must_report = mmax < pool && !cache_busy && !suppressed;
         if (reported && !can_report)
@@ -1962,10 +1962,103 @@ module tomura_qm_tb;
     cycles(gap);
   endtask
 
+  // aim a report time at nibble n
+  // The slice's time counter is not visible and runs about 12 cycles behind
+  // cyc. The target keeps nibble n off 0 and 15 and the nibbles below it off
+  // their ends, so the estimate may be a few cycles out.
+  function automatic int nibble_time(int from, int n);
+    int t;
+    int margin;
+    margin = (n == 0) ? 0 : (n == 1) ? 4 : 64;
+    t = from;
+    while (1) begin
+      int digit;
+      int below;
+      digit = ((t - 12) >> (4 * n)) & 15;
+      below = (t - 12) & ((1 << (4 * n)) - 1);
+      if (n == 0 && digit >= 4 && digit <= 11) return t;
+      if (n > 0 && digit >= 1 && digit <= 14 && below >= margin && below < (1 << (4 * n)) - margin) return t;
+      t++;
+    end
+  endfunction
+
+  // keep the drops of different flows apart
+  function automatic bit drops_clash(drop_event_t plan [$], int t, int offsets [4]);
+    foreach (plan[i])
+      for (int k = 0; k < 4; k++)
+        if (plan[i].when > t + offsets[k] - 4 && plan[i].when < t + offsets[k] + 4) return 1;
+    return 0;
+  endfunction
+
+  // window start against report times, one nibble at a time
+  // Each flow is reported at time T and dropped again at T + W - 1 - 16^n,
+  // T + W - 1 and T + W - 1 + 16^n. The window then starts at T - 16^n, T and
+  // T + 16^n, which differ from the stored time in nibble n alone, so the
+  // compare is decided in that nibble. Only the last drop is reported.
+  task automatic window_nibbles();
+    localparam int WINDOW = 'h12c5;
+    drop_event_t plan [$];
+    int base;
+    int start;
+    ring_write('h201, WINDOW);
+    set_shared(0);
+    wait_quiet();
+    base = reports;
+    start = cyc + 20;
+    for (int n = 3; n >= 0; n--) begin
+      drop_event_t entry;
+      int offsets [4];
+      int t;
+      offsets = '{0, WINDOW - 1 - (1 << (4 * n)), WINDOW - 1, WINDOW - 1 + (1 << (4 * n))};
+      t = nibble_time(start, n);
+      while (drops_clash(plan, t, offsets)) t = nibble_time(t + 1, n);
+      entry.flow = {24'h5c3a00 + 24'(n * 'h111), 8'('h60 + n)};
+      for (int k = 0; k < 4; k++) begin
+        entry.when = t + offsets[k];
+        plan.push_back(entry);
+      end
+      start = t + 8;
+    end
+    plan.sort() with (item.when);
+    $display("[%0d] drop_report: window 0x%0h, %0d drops from cycle %0d to %0d", cyc, WINDOW, plan.size(), plan[0].when,
+             plan[plan.size() - 1].when);
+    foreach (plan[i]) begin
+      while (cyc < plan[i].when) @(posedge clk);
+      push_packet(9, 64, 0, plan[i].flow);
+    end
+    wait_quiet();
+    $display("[%0d] drop_report: window start one nibble off the report time, %0d reports", cyc, reports - base);
+    if (reports - base != 8) fail($sformatf("%0d reports with the window start one nibble off, expected 8", reports - base));
+  endtask
+
+  // window values across the register
+  // Each window gets a flow dropped twice, 20 cycles apart. Windows of 2^16
+  // cycles or more reach back past the core reset here.
+  task automatic window_values();
+    logic [31:0] values [5];
+    values = '{32'd0, 32'd1, 32'h0001_0000, 32'h7e5a_3c91, 32'hffff_ffff};
+    foreach (values[i]) begin
+      int base;
+      int expected;
+      logic [31:0] flow;
+      ring_write('h201, values[i]);
+      ring_expect('h201, values[i], "report window");
+      flow = {24'hb71e00 + 24'(i), 8'('h70 + i)};
+      base = reports;
+      drop_at(9, flow, 20);
+      drop_at(9, flow, 20);
+      wait_quiet();
+      expected = (values[i] > 20) ? 1 : 2;
+      if (reports - base != expected)
+        fail($sformatf("%0d reports from two drops 20 cycles apart with window 0x%0h, expected %0d", reports - base, values[i], expected));
+    end
+    $display("[%0d] drop_report: windows from 0 to 2^32 - 1", cyc);
+  endtask
+
   // drop reports
   task automatic run_drop_report();
     int base;
-    max_cycles = 12000;
+    max_cycles = 24000;
     ring_write('h201, 300);
     set_queue(9, 1, 256, 3);
     set_shared(0);
@@ -2028,6 +2121,8 @@ module tomura_qm_tb;
     gen_on = 0;
     wait_quiet();
     $display("[%0d] drop_report: %0d reports, %0d unreported", cyc, reports, unreported);
+    window_nibbles();
+    window_values();
     check_counters(9, "drop_report");
     check_counters(10, "drop_report");
     check_status_registers("drop_report");
@@ -2124,6 +2219,55 @@ module tomura_qm_tb;
     check_status_registers("ring_poll");
   endtask
 
+  // back-to-back requests to changing registers
+  // Each request leaves in the slot after the previous response and goes to
+  // another register with other data, so a request carried across with the
+  // address, data or kind of the one before shows in the reads. A write that
+  // follows a write in the next slots is answered busy and changes nothing.
+  task automatic ring_back_to_back();
+    int addresses [6];
+    logic [31:0] values [2][6];
+    logic [31:0] held [6];
+    ring_response_t r;
+    bit got;
+    int tag_a;
+    int tag_b;
+    addresses = '{'h200, 'h201, 'h202, 'h203, 'h028, 'h029};
+    values[0] = '{32'h5a, 32'ha5c3_3c5a, 32'h2a15, 32'h6e53, settings_word(677, 9001, 5), settings_word(44, 3, 1)};
+    values[1] = '{32'hc3, 32'h5a3c_c3a5, 32'h152a, 32'h536e, settings_word(35, 700, 2), settings_word(1234, 15000, 6)};
+    held = '{32'(pool), window, 32'd0, 32'd0, set_cur['h28], set_cur['h29]};
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        ring_write(addresses[i], values[round][i]);
+        held[i] = values[round][i];
+        ring_expect(addresses[(i + 4) % 6], held[(i + 4) % 6], "register read right after a write to another");
+      end
+      for (int i = 5; i >= 0; i--) ring_expect(addresses[i], held[i], "register after back-to-back requests");
+    end
+
+    // write right behind a write
+    tag_a = take_tag();
+    tag_b = take_tag();
+    ring_send(KIND_WRITE, 0, tag_a, 'h200, 32'h21, 0);
+    ring_send(KIND_WRITE, 0, tag_b, 'h201, 32'h3c5a_0201, 6);
+    ring_await(tag_a, r, got);
+    if (!got || r.kind != KIND_WRITE_DONE) fail($sformatf("first of two writes answered with kind %0d", got ? r.kind : -1));
+    else pool = 'h21;
+    ring_await(tag_b, r, got);
+    if (!got || r.kind != KIND_BUSY || r.address != 'h201)
+      fail($sformatf("write right behind another answered with kind %0d, expected busy", got ? r.kind : -1));
+    ring_expect('h200, 'h21, "mirror pool size after two writes in a row");
+    ring_expect('h201, window, "report window after a write answered busy");
+
+    // restore the settings
+    ring_write('h200, 16);
+    ring_write('h202, 0);
+    ring_write('h203, 0);
+    set_queue('h28, 16, 256, 3);
+    set_queue('h29, 16, 256, 3);
+    $display("[%0d] ring: back-to-back requests to changing registers", cyc);
+  endtask
+
   // ring protocol
   task automatic run_ring();
     ring_response_t r;
@@ -2205,6 +2349,7 @@ module tomura_qm_tb;
     ring_rx.delete();
     tag_optional[tag_c] = 0;
     $display("[%0d] ring: busy answer", cyc);
+    ring_back_to_back();
 
     // write header without its data word, directly followed by a read
     tag_a = take_tag();
