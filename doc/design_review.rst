@@ -322,3 +322,21 @@ testbench.
        by script and stops if one loses its fixed place.
      - the stepping's sign-off run (frozen check), and the round's report of
        touched instances
+   * - R27
+     - The control-logic mutant score stood exactly at its bar (14 of 20),
+       so one more survivor would fail the check. Three survivors looked
+       reachable: the drop report's window compare, the ring crossing's
+       hold-register enable and a free-list slot-select compare.
+     - low
+     - None in the design. Runs ``drop_report`` and ``ring`` gained cases
+       aimed at each (the window compare decided in each nibble, windows up
+       to 0xFFFFFFFF, back-to-back ring requests with changing addresses and
+       data). The three still survive: the compare that they change is the
+       one against the time counter, which holds until the 32-bit counter
+       wraps, the late-loading hold register still holds the right address
+       when the core samples it, and the slot that the wrong write fills is
+       written again in the cycle that first uses it. The README lists every
+       survivor with its reason.
+     - the mutation check of the sign-off run (29 of 30, 14 of 20), and the
+       new cases, which fail on faults of the nibble compares, the register
+       decode and the busy rule that the old bench passed

@@ -377,8 +377,8 @@ described under Floorplan cut the loop's wire to about 140 um. These figures
 rest on the macros' typical view and are estimates.
 
 The stepping may only resize cells, swap Vt and add buffers, on at most 3% of
-the placed instances (about 2,240 of the frozen layout's 74,712, tap cells
-included, in run route-4) and with no new flops. The base revision
+the placed cells (about 1,980 of the 65,989 that sign-off counts in the
+frozen layout, run release-1) and with no new flops. The base revision
 therefore closes all paths at 1,111 ps by structure and keeps its SLVT share
 low (3.2% in run route-4), well below the 28% cap that holds in both
 revisions, so that the ECO has Vt swaps left to spend.
