@@ -6,15 +6,15 @@ tomura_qm,bench_ptr_latency_cycles,5
 tomura_qm,cell_area_um2,10089.2
 tomura_qm,core_area_um2,56711.2
 tomura_qm,die_area_um2,58862.2
-tomura_qm,excepted_endpoints,10736
-tomura_qm,exceptions,11
+tomura_qm,excepted_endpoints,1612
+tomura_qm,exceptions,13
 tomura_qm,hold_slack_ns,0.008071
 tomura_qm,max_delays_ns,13.378
 tomura_qm,period_ns,1.156
 tomura_qm,power_mw,77.5276
 tomura_qm,setup_slack_ns,0.055374
 tomura_qm,synth_cells,55709
-tomura_qm,timed_endpoints,65318
+tomura_qm,timed_endpoints,65313
 tomura_qm,wire_length_um,735742
 tomura_qm_900,bench_cell_latency_cycles,6
 tomura_qm_900,bench_deq_cells_per_kcycle,1000
@@ -24,13 +24,13 @@ tomura_qm_900,cell_area_um2,10089.2
 tomura_qm_900,core_area_um2,56711.2
 tomura_qm_900,die_area_um2,58862.2
 tomura_qm_900,eco_cell_share,0
-tomura_qm_900,excepted_endpoints,10736
-tomura_qm_900,exceptions,11
+tomura_qm_900,excepted_endpoints,1612
+tomura_qm_900,exceptions,13
 tomura_qm_900,hold_slack_ns,0.008074
 tomura_qm_900,max_delays_ns,13.333
 tomura_qm_900,period_ns,1.111
 tomura_qm_900,power_mw,79.185
 tomura_qm_900,setup_slack_ns,0.018831
 tomura_qm_900,synth_cells,55709
-tomura_qm_900,timed_endpoints,65318
+tomura_qm_900,timed_endpoints,65313
 tomura_qm_900,wire_length_um,735735
