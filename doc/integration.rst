@@ -5,48 +5,155 @@ Tomura-QM is one of the 32 admission and queue manager slices of the traffic
 manager. It lies with its south edge against the buffer block, which holds
 the cell data, and it talks to the buffer block, the egress, the mirror side
 and the scheduler over that edge alone. A configuration ring joins the slices
-to the controller. These notes give what you need to place the block in the
-chip and connect it. The port behaviour is specified in the Tomura-QM
-interface, and the outline, pins and budgets are derived in the Tomura-QM
-plan.
+to the controller. The block comes in two revisions with one outline and pin
+placement. The base revision runs ``clk`` at 865 MHz (1,156 ps). The stepping
+runs it at 900 MHz (1,111 ps) and is a timing ECO on the routed base
+database. Both were signed off for release 1.0 in run release-1, and the
+figures below come from that run unless another is named. These notes
+give what you need to place either revision in the chip and connect it. The
+port behaviour is specified in the Tomura-QM interface, and the outline, pins
+and budgets are derived in the Tomura-QM plan.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-Place the block so that its south edge faces the buffer block's pins. All
-wide interfaces lie on the south edge, in groups from west to east:
+The die is 315.954 x 186.3 um and holds a core of 311.634 x 181.98 um with a
+margin of 2.16 um on each side. Signals use the layers up to M7 over the whole
+block, and M8 and M9 carry its power mesh, so you must route no chip signal
+across the block. Place the block so that its south edge faces the buffer
+block's pins.
 
-#. ``rel_``, ``enq_`` and ``ptr_``
-#. ``deq_``, ``cell_`` and ``qstat_``
-#. ``drop_`` and ``ring_``
+All wide interfaces lie on the south edge, 318 pins on M5. The pin-order file
+``flow/south_pins.csv`` (columns ``order,pin,interface``) gives the place of
+every bit from west to east. The buffer block takes its pins in the same
+order, so the buses run straight across the gap. The interfaces follow each
+other as below, with the direction seen from the block.
 
-The position of each bit is fixed by the south pin-order file, which is
-delivered with the views, and the buffer block takes its pins in the same
-order so that the buses run straight across the gap. The west, north and east
-edges carry only the clocks, resets and scan pins. Signals use the layers up to
-M7 over the whole block, and M8 and M9 carry its power mesh, so no chip signal may be
-routed across the block.
+==========  ====  =============  ===============================================================================================
+Prefix      Pins  Direction      What the pins carry
+==========  ====  =============  ===============================================================================================
+``rel_``    29    28 in, 1 out   releases, a 13-bit pointer an edge on the egress and the mirror lane, and ``rel_ready``
+``enq_``    66    65 in, 1 out   descriptors from the buffer block (queue, boundaries, bytes, ECN, flow) and ``enq_ready``
+``ptr_``    15    out            the cell pointer or a discard, 5 cycles after each descriptor
+``deq_``    8     7 in, 1 out    dequeue requests from the egress, and ``deq_ready``
+``cell_``   33    out            the dequeued cell's pointer, bytes, boundaries, CE and queue, 6 cycles after each request
+``qstat_``  64    out            one bit a queue for the scheduler, set while the queue holds a cell
+``drop_``   35    out            drop reports for the mirror side (kept first cell's pointer, queue, bytes, reason)
+``ring_``   68    34 in, 34 out  ring valid, header bit and 32-bit word in ``ring_clk``, from the previous slice and to the next
+==========  ====  =============  ===============================================================================================
+
+The other edges carry the 24 clock, reset and scan pins.
+
+=====  =====  ============================================================================================================================
+Edge   Layer  Pins
+=====  =====  ============================================================================================================================
+north  M5     ``clk`` above the queue state, and each chain's ``scan_in[n]`` and ``scan_out[n]`` (n = 0 to 7) above its eighth of the core
+west   M4     ``rst_n``, ``scan_mode`` and ``scan_en``, 10 to 14 um from the south edge
+east   M4     ``ring_clk``, ``ring_rst_n``, ``scan_in[8]`` and ``scan_out[8]``, 60 to 66 um from the south edge
+=====  =====  ============================================================================================================================
 
 Clocks
 ------
 
 ``clk`` runs at 865 MHz in the base revision and 900 MHz in the stepping.
-``ring_clk`` runs at 450 MHz and needs no relation to ``clk``. In scan shift
-both ports take the 100 MHz shift clock. The port budgets count from the mean
-arrival of the clock at the block's port registers, so the chip's clock tree
-must be balanced to the insertion delay that the Liberty view gives for
-``clk`` and ``ring_clk``.
+``ring_clk`` runs at 450 MHz (2,222 ps) and needs no relation to ``clk``. In
+scan shift both ports take the shift clock (see Test). The port budgets count
+from the mean clock arrival at the block's registers. The table gives the mean
+arrival at the port registers (insertion delay) and the largest distance of a
+port register from it (skew). Balance your tree so that the arrival at the
+block's clock pin plus the insertion delay lines up with the registers on the
+other side of each interface.
+
+============  ======  =========  ====================  =========
+Clock         Corner  Port regs  Insertion delay (ps)  Skew (ps)
+============  ======  =========  ====================  =========
+``clk``       SS      242        282.5 (272.2-294.3)   22.1
+``clk``       FF      242        174.5 (165.8-188.3)   22.5
+``ring_clk``  SS      34         132.4 (131.4-132.7)   1.3
+``ring_clk``  FF      34         82.3 (81.3-82.7)      1.4
+============  ======  =========  ====================  =========
+
+The insertion delay is the mean arrival at the port registers with its range,
+and the skew is the range, measured on the routed block with its extracted
+wires by ``make clock-report-routed`` in run release-1. Sign-off's own figure
+for the port registers of ``clk`` at SS is 23.2 ps (run release-1).
+
+The stepping keeps the base revision's clock tree, which the frozen check of
+its sign-off found unchanged in run release-1.
+
+Timing at the ports
+-------------------
+
+All ports are registered in the block. The budgets below are the delay that
+the chip may spend outside the block, given as input and output delay from
+the mean clock arrival. They are shares of the period, set at 900 MHz and kept
+at 865 MHz, and the locked limits of sign-off hold both revisions to them. The
+minimum delay is 0 at every port, so an input may change at the mean clock
+arrival and an output does not change before it. Sign-off drives each input
+with a ``BUFx2_ASAP7_75t_R`` and loads each output with 5 fF. In mode
+``shift`` every port gets 40% of the 10,000 ps shift period (4,000 ps).
+
+====================================  ===============  ==========  ==========
+Ports                                 Share of period  At 865 MHz  At 900 MHz
+====================================  ===============  ==========  ==========
+``enq_`` in, ``ptr_`` out             40.5%            468 ps      450 ps
+``deq_`` in, ``cell_`` out            45.0%            520 ps      500 ps
+``rel_`` in, ``drop_`` out            35.1%            406 ps      390 ps
+``qstat_`` out                        54.9%            635 ps      610 ps
+``ring_in_`` in, ``ring_out_`` out    40.5% of 2,222   900 ps      900 ps
+scan controls and chains 0 to 7       40.0%            462 ps      444 ps
+scan chain 8                          40.0% of 2,222   889 ps      889 ps
+====================================  ===============  ==========  ==========
+
+The Liberty views ``views/base/tomura_qm_{SS,TT,FF}.lib`` and
+``views/stepping/tomura_qm_{SS,TT,FF}.lib`` hold the arcs between each pin and
+its port register, counted from the block's clock pin, so they include the
+clock insertion delay. They start at the pin with no driving cell, so you time
+your own driver and wire in the chip. The tables give the worst arc of each
+group in the base revision's views at an input and clock transition of 10 ps
+and a load of 10 fF, as ``scripts/liberty_ports.py`` reads them (run
+release-1, ``build/views/port_arcs.txt``). The stepping's views differ by at
+most 3 ps. ``scan_en`` and ``scan_mode`` have no arcs, because the views are
+written in mode ``func``, which holds them at 0.
+
+=====================  ========  =====  ================  ================
+Inputs                 Clock     Pins   SS setup / hold   FF setup / hold
+=====================  ========  =====  ================  ================
+``enq_``               clk       65     161.2 / 175.5 ps  53.9 / 120.7 ps
+``deq_``               clk       7      20.6 / 156.3 ps   -26.2 / 116.6 ps
+``rel_``               clk       28     58.9 / 145.2 ps   4.9 / 112.0 ps
+``ring_in_``           ring_clk  34     546.2 / 60.6 ps   283.2 / 46.9 ps
+``scan_in[7:0]``       clk       8      13.6 / 189.9 ps   -40.2 / 133.0 ps
+``scan_in[8]``         ring_clk  1      60.2 / 25.3 ps    10.7 / 28.2 ps
+=====================  ========  =====  ================  ================
+
+=====================  ========  =====  ==================  ==================
+Outputs                Clock     Pins   SS clock to output  FF clock to output
+=====================  ========  =====  ==================  ==================
+``enq_ready``          clk       1      705.1 ps            417.5 ps
+``ptr_``               clk       15     715.0 ps            388.7 ps
+``deq_ready``          clk       1      626.1 ps            350.3 ps
+``cell_``              clk       33     615.2 ps            345.0 ps
+``rel_ready``          clk       1      618.6 ps            362.1 ps
+``drop_``              clk       35     822.8 ps            445.6 ps
+``qstat_``             clk       64     565.0 ps            304.6 ps
+``ring_out_``          ring_clk  34     544.3 ps            281.4 ps
+``scan_out[7:0]``      clk       8      616.0 ps            328.1 ps
+``scan_out[8]``        ring_clk  1      378.5 ps            196.9 ps
+=====================  ========  =====  ==================  ==================
 
 Resets
 ------
 
-Each reset pin is synchronized to its own clock in both directions. The
-reset takes effect at the second or third edge of the domain's clock after the
-pin falls and ends at the fourth or fifth edge after it rises, and the pin
-must stay low across at least three edges. The clock of a domain must
-therefore run while its reset is low. Outputs change only just after an edge
-of their own clock, also when a pin falls in mid-cycle. In scan mode each
-synchronized reset follows its pin.
+Each reset pin is synchronized to its own clock in both directions, so you
+may drive it asynchronously. Mode ``func`` bounds the path from ``rst_n`` by
+one ``clk`` period and from ``ring_rst_n`` by one ``ring_clk`` period, with no
+input delay and no hold check. The reset takes effect at the second or third
+edge of the domain's clock after the pin falls and ends at the fourth or fifth
+edge after it rises, and the pin must stay low across at least three edges.
+The clock of a domain must therefore run while its reset is low. Outputs
+change only just after an edge of their own clock, also when a pin falls in
+mid-cycle.
 
 .. list-table::
    :header-rows: 1
@@ -57,47 +164,39 @@ synchronized reset follows its pin.
      - What the neighbours must do
    * - ``rst_n``
      - All ready and valid outputs in ``clk`` are 0 from the edge at which
-       the reset takes effect until initialization ends. The queues are emptied, the pointers handed
-       out are void, and descriptors and requests in flight get no response.
-       The ring keeps running, and requests for the slice are answered with
-       not ready.
+       the reset takes effect until initialization ends. The queues are
+       emptied, the pointers handed out are void, and descriptors and
+       requests in flight get no response. The ring keeps running, and
+       requests for the slice are answered with not ready.
      - The buffer block and the mirror side discard every pointer that they
-       hold across the reset and never release it. The buffer block starts
-       again with a first cell. Cells that it sends before one, such as the
-       rest of a packet that the reset cut, are answered with
-       ``ptr_discard`` = 1. The egress treats its outstanding requests as
-       void, and the scheduler sees all queues empty.
+       hold across the reset and never release it, or the cell may later be
+       given to two packets. The buffer block starts again with a first cell.
+       Cells sent before one, such as the rest of a packet that the reset
+       cut, are answered with ``ptr_discard`` = 1. The egress treats its
+       outstanding requests as void, and the scheduler sees all queues empty.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0 while the reset is in effect, and the ring
-       node drops what it holds. A ring write that is under way takes effect
-       whole or not at all. A ring operation waiting in the core is cancelled
-       without a response. Traffic on the other ports goes on.
+       node drops what it holds. A ring write under way takes effect whole or
+       not at all. A ring operation waiting in the core is cancelled without
+       a response. Traffic on the other ports goes on.
      - Frames that reach the slice during the reset are lost. Reset the ring
        of all slices together, and let the controller send its next request
        after the last ring reset ends.
-
-A pointer released after a core reset that the slice had handed out before it
-is a fault of the neighbour. The slice drops it when its bank is full and
-counts it as a release error, but otherwise the cell may later be given to
-two packets.
 
 Configuration ring
 ------------------
 
 Connect ``ring_out_`` of each slice to ``ring_in_`` of the next, and the last
-slice back to the controller. Each slice passes on every frame that it
-does not take, 3 ``ring_clk`` cycles after it arrives. A request is addressed by its
-hop count, the number of slices that it passes before its target, so the
+slice back to the controller. Each slice passes on every frame that it does
+not take, 3 ``ring_clk`` cycles after it arrives. A request is addressed by
+its hop count, the number of slices that it passes before its target, so the
 slices need no identity strap. Each slice lowers the count by one, and the
-slice that sees 0 takes the request. The hop field has five bits, so one
-ring reaches all 32 slices of the traffic manager.
-
-Each word travels with a header bit (``ring_in_header``,
-``ring_out_header``), which is 1 on the first word of a frame. Connect it
-with the data. A slice decodes only words that carry the bit, so a ring
-reset in mid-frame leaves the rest of the frame to pass as data.
-
-The controller must keep to two rules:
+slice that sees 0 takes the request. The hop field has five bits, so one ring
+reaches all 32 slices. Each word travels with a header bit
+(``ring_in_header``, ``ring_out_header``), which is 1 on the first word of a
+frame. Connect it with the data. A slice decodes only words that carry the
+bit, so a ring reset in mid-frame leaves the rest of the frame to pass as
+data. The controller must keep to two rules:
 
 * Behind every request it leaves a run of idle slots at least as long as the
   response, one slot behind a write and three behind a read. The slice puts
@@ -117,50 +216,81 @@ than 5 cycles after it either.
 Power
 -----
 
-The block's supply pins are ``VDD`` and ``VSS`` on its M9 mesh. The 11 macros
-draw 33 mW, and the standard cells draw what the sustained workload gives at
-TT, which the run table records. The block's static drop is at most 3% of the
-supply per rail, counted from its M9 pins, and its grid is sized for half of
-that. The chip's drop down to those pins adds to it, so the chip's grid must
-keep its share within the other 1.5%.
+The block's supply pins ``VDD`` and ``VSS`` are the M9 stripes of its mesh.
+Power is measured at TT with the sustained workload. The static drop is counted
+on each rail from the M9 pins, against a budget of 3% of the 0.7 V supply
+(21 mV) to which the chip's drop down to those pins adds.
 
-Timing at the ports
--------------------
+================================  ===============  ===============
+Figure, run release-1             Base             Stepping
+================================  ===============  ===============
+Power at the workload, TT         77.5 mW          79.2 mW
+of it in the memories (estimate)  64.7 mW          65.9 mW
+Static IR drop in the block       2.23% (15.6 mV)  2.30% (16.1 mV)
+Left to the chip of the 3%        0.77% (5.4 mV)   0.70% (4.9 mV)
+================================  ===============  ===============
 
-All ports are registered in the block. The budgets below are the delay that
-the chip may spend outside the block. They are set at 900 MHz and kept as the
-same share of the period at 865 MHz. Each input is assumed driven by a
-``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF. Other ports get 40%
-of their clock's period.
+Plan the chip's grid for the rest of the budget. A drop of at most 0.70%
+(4.9 mV) down to the block's M9 pins serves both revisions.
 
-==================================  =================  ==========  ==========
-Ports                               Share of period    At 865 MHz  At 900 MHz
-==================================  =================  ==========  ==========
-``enq_`` in, ``ptr_`` out           40.5%              468 ps      450 ps
-``deq_`` in, ``cell_`` out          45.0%              520 ps      500 ps
-``rel_`` in, ``drop_`` out          35.1%              406 ps      390 ps
-``qstat_`` out                      54.9%              635 ps      610 ps
-``ring_in_`` in, ``ring_out_`` out  40.5% of 2,222 ps  900 ps      900 ps
-==================================  =================  ==========  ==========
+Test
+----
+
+In functional operation ``scan_mode`` and ``scan_en`` must be 0. Scan covers
+every flop except the reset synchronizers and the first stages of the
+clock-crossing synchronizers. Nine chains run from ``scan_in[n]`` to
+``scan_out[n]``, chains 0 to 7 in ``clk`` and chain 8 in ``ring_clk``. In
+run release-1, chain 0 holds 1,484 flops, chains 1 to 7 hold 1,485 each and
+chain 8 holds 547 (the stitching step's log), so one load takes 1,485 shift
+cycles (14.85 us). The kit's scan flops have only an inverted output, so a
+pattern leaves a chain inverted once for each flop and inverter along it. The
+scan shift check of ``make signoff`` shifts a pattern through every chain of
+the placed netlist.
+
+Set ``scan_mode`` to 1 for the whole test. Shift with ``scan_en`` = 1, which
+also opens every clock gate, and the 100 MHz shift clock on both clock ports.
+Capture with ``scan_en`` = 0 on the same ports, as timed by mode ``func``. In
+scan mode each reset bypass passes its pin straight to the synchronized reset,
+so the tester must hold ``rst_n`` and ``ring_rst_n`` at 1 from before the
+first shift until after the last capture. The sign-off constraints of mode
+``shift`` hold both pins at 1 by case analysis. After the test, set
+``scan_mode`` to 0 and reset both domains before functional traffic starts.
+
+Figures that are estimates
+--------------------------
+
+Each memory has a single typical view, which timing derates by 10% at every
+corner. The figures that rest on these views are estimates: the memories'
+power (64.7 mW in the base revision, run release-1) and the slack of every path into or out of a
+memory, in both revisions. The port budgets and the ports' Liberty arcs end at
+the port registers and do not rest on them.
 
 Views
 -----
 
-The views below are written from the routed block by ``make views`` for the
-base revision and ``make views-900`` for the stepping, into ``build/views``
-and ``build/views900``. The outline, pins, macros and grid are frozen at the
-base revision's sign-off, so both revisions share one LEF. Each corner's
-Liberty view is written in a session of its own.
+``make views`` writes the base revision's views from its routed database
+into ``build/views``, and ``make views-900`` writes the stepping's into
+``build/views900``.
 
-=======  ==================================================================
-View     Contents
-=======  ==================================================================
-GDS      the routed block merged with the kit's cells and the memories'
-         layout views
-LEF      outline, pins, and obstructions on M1 to M7
-Liberty  one file for each corner (SS, FF and TT), written from the routed
-         block with extracted parasitics and without driving cells
-netlist  the routed Verilog netlist with the scan chains stitched
-SPEF     the extracted parasitics of the routed block
-SDC      the constraints of modes ``func`` and ``shift``
-=======  ==================================================================
+===========  ====================================================================
+View         Contents
+===========  ====================================================================
+GDS          the routed block merged with the kit's cells and the memories' layouts
+LEF          the abstract, with outline, pins and routing obstructions
+Liberty      ``tomura_qm_SS.lib``, ``tomura_qm_TT.lib`` and ``tomura_qm_FF.lib``
+netlist      the routed netlist with the scan chains stitched, without fill and taps
+SPEF         the extracted parasitics of the routed block
+constraints  ``tomura_qm_func.sdc`` and ``tomura_qm_shift.sdc``
+===========  ====================================================================
+
+Each Liberty corner is written in a session of its own corner, so that no
+view carries another corner's delays, and with no driving cell on the ports.
+The constraints are modes ``func`` and ``shift`` as sign-off uses them,
+written by a layout session with the revision's period (1,156 ps or 1,111 ps).
+The port budgets are resolved against the layout, so they name the register
+nearest the mean clock arrival.
+
+The LEF and Liberty views of both revisions are committed under
+``views/base`` and ``views/stepping``, and sign-off holds the committed views
+to each new build. GDS, netlist, SPEF and constraints are rebuilt by make and
+not committed.

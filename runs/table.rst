@@ -108,6 +108,14 @@ Runs
      - unchanged
      - 0 router, 0 deck
      - 10,089
+   * - release-1
+     - GDS and ECO from a clean checkout, whole sign-off of both revisions with the release bars
+     - 55.4 (base), 18.8 (stepping)
+     - 0
+     - 8.1 (func), 8.1 (shift)
+     - 7 edges
+     - 0 router, 0 deck
+     - 10,089
 
 For placement runs, slack is at the slow corner with ideal clocks and wires
 estimated from the placement, at 1,156 ps, and hold is at the slow corner
