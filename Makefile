@@ -27,6 +27,8 @@ $(STAMPS)/synth.config: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
+
+.PHONY: views-1000 signoff-1000 clock-report-1000 grade grade-survey grade-equiv grade-targets grade-round-targets grade-report supply-check-test
 .PHONY: FORCE all synth floorplan place cts global-route route repair finish eco eco-equiv eco-targets eco-report route-targets views views-900 views-update view-corner view-constraints clock-report clock-report-routed signoff signoff-900 exception-report exception-mode report report-shift equiv early check-floorplan ci-flow sizing clean function model-test ci targets
 
 all: place
@@ -104,6 +106,61 @@ $(ECO)/$(TOP).gds: $(call stamps,eco/round1.tcl flow/eco.tcl scripts/merge_gds.p
 	tail -1 $(LOGS)/13_gds.log
 eco: $(ECO)/$(TOP).gds
 
+# Faster speed grade: timing rounds at 1,000 ps from the stepping's routed database. Each round
+# is a stage with its own database and log; the base layout's supply wiring is the reference
+# that each round holds its own to.
+GRADE := $(BUILD)/eco1000
+GRADE_ROUNDS := 1 2 3
+GRADE_LAST := $(lastword $(GRADE_ROUNDS))
+GRADE_COMMON := eco/grade.tcl eco/grade_round.tcl flow/eco.tcl scripts/eco_share.py $(PLACE_LOAD)
+$(ECO)/$(TOP).odb: $(ECO)/$(TOP).gds ;
+$(GRADE)/base_supply.txt: $(call stamps,eco/base_supply.tcl eco/grade.tcl $(FLOW_COMMON) $(FINAL)/$(TOP).odb)
+	$(call run_layout,eco/base_supply.tcl,$(LOGS)/14_base_supply.log)
+	grep -h "^Base supply" $(LOGS)/14_base_supply.log
+grade_input = $(if $(filter 1,$(1)),$(ECO)/$(TOP).odb,$(GRADE)/round$(shell echo $$(($(1) - 1)))/$(TOP).odb)
+define grade_round
+$(GRADE)/round$(1)/$(TOP).odb: $(call stamps,eco/grade_round$(1).tcl $(GRADE_COMMON) $(call grade_input,$(1)) $(FINAL)/$(TOP).def $(GRADE)/base_supply.txt)
+	$$(call run_layout,eco/grade_round$(1).tcl,$(LOGS)/14_grade_round$(1).log)
+	grep -h "^Before:\|^After\|^ECO round\|^Cumulative:\|^Supply wiring (after" $(LOGS)/14_grade_round$(1).log
+endef
+$(foreach round,$(GRADE_ROUNDS),$(eval $(call grade_round,$(round))))
+$(FINAL)/$(TOP).def: $(FINAL)/$(TOP).gds ;
+
+# The grade's layout is the last round's, with its GDS
+$(GRADE)/$(TOP).gds: $(call stamps,scripts/merge_gds.py $(GRADE)/round$(GRADE_LAST)/$(TOP).odb)
+	cp $(GRADE)/round$(GRADE_LAST)/$(TOP).odb $(GRADE)/round$(GRADE_LAST)/$(TOP).def $(GRADE)/round$(GRADE_LAST)/$(TOP).v $(GRADE)/
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(GRADE)/$(TOP).def -rd gds_file=$@ > $(LOGS)/14_gds.log 2>&1 || { tail -20 $(LOGS)/14_gds.log; exit 1; }
+	tail -1 $(LOGS)/14_gds.log
+grade: $(GRADE)/$(TOP).gds
+$(GRADE)/$(TOP).odb: $(GRADE)/$(TOP).gds ;
+
+# The stepping's database timed at 1,000 ps and its failing ends sorted by cause, before the rounds
+grade-survey: $(ECO)/$(TOP).gds
+	$(call run_layout,eco/survey.tcl,$(GRADE)/survey.log)
+	sed -n '/^Survey:/p; /^Causes/,/^  logic/p' $(GRADE)/survey.log
+
+# Each round's netlist proved equal to the frozen base netlist, its SLVT share and its report
+grade-equiv: $(GRADE)/$(TOP).gds
+	$(foreach round,$(GRADE_ROUNDS),$(call run_equivalence,$(GRADE)/round$(round)/$(TOP).v,$(FINAL)/$(TOP).v,eco1000/equiv$(round)) &&) true
+grade-targets: $(GRADE)/$(TOP).gds
+	$(foreach round,$(GRADE_ROUNDS),$(MAKE) grade-round-targets GRADE_ROUND=$(round) &&) true
+grade-round-targets: export REPORT_DB := $(GRADE)/round$(GRADE_ROUND)/$(TOP).odb
+grade-round-targets: export REPORT_CLK_PERIOD := 1000
+grade-round-targets:
+	$(call run_layout,scripts/report_place.tcl,$(GRADE)/round$(GRADE_ROUND)/report.txt)
+	python3 scripts/check_targets.py $(GRADE)/round$(GRADE_ROUND)/report.txt --sizing $(FLOW)/sizing.txt
+grade-report: $(GRADE)/$(TOP).gds
+	$(foreach round,$(GRADE_ROUNDS),python3 scripts/grade_report.py $(LOGS)/14_grade_round$(round).log \
+	    $(GRADE)/round$(round)/changes.csv --round $(round) \
+	    $(if $(wildcard $(GRADE)/round$(round)/report.txt),--slvt $(GRADE)/round$(round)/report.txt) \
+	    > $(GRADE)/round$(round)/round_report.txt || { grep FAIL $(GRADE)/round$(round)/round_report.txt; exit 1; } && \
+	    sed -n '1,16p' $(GRADE)/round$(round)/round_report.txt &&) true
+
+# Supply-wiring check seen to fail: the base layout with one supply shape on M2 moved
+supply-check-test: $(GRADE)/base_supply.txt
+	$(call run_layout,eco/supply_test.tcl,$(GRADE)/supply_test.log)
+	grep -h "^Supply wiring\|^supply_test" $(GRADE)/supply_test.log
+
 # Equivalence of the stepping's netlist with the frozen base netlist, and its targets
 eco-equiv: $(ECO)/$(TOP).gds
 	$(call run_equivalence,$(ECO)/$(TOP).v,$(FINAL)/$(TOP).v,eco900/equiv)
@@ -133,6 +190,8 @@ views: $(FINAL)/$(TOP).gds
 	$(call write_views,$(FINAL)/$(TOP).odb,$(BUILD)/views,,$(FINAL)/$(TOP).gds)
 views-900: $(ECO)/$(TOP).gds
 	$(call write_views,$(ECO)/$(TOP).odb,$(BUILD)/views900,VIEW_CLK_PERIOD=1111,$(ECO)/$(TOP).gds)
+views-1000: $(GRADE)/$(TOP).gds
+	$(call write_views,$(GRADE)/$(TOP).odb,$(BUILD)/views1000,VIEW_CLK_PERIOD=1000,$(GRADE)/$(TOP).gds)
 view-corner:
 	$(call run_layout,flow/views.tcl,$(VIEW_DIR)/views_$(VIEW_CORNER).log)
 	tail -1 $(VIEW_DIR)/views_$(VIEW_CORNER).log
@@ -140,10 +199,12 @@ view-constraints:
 	$(call run_layout,flow/view_constraints.tcl,$(VIEW_DIR)/constraints_$(VIEW_MODE).log)
 	tail -1 $(VIEW_DIR)/constraints_$(VIEW_MODE).log
 
-# Copy the built LEF and Liberty of both revisions into views/, where sign-off holds them to each new build
-views-update: views views-900
+# Copy the built LEF and Liberty of the three revisions into views/, where sign-off holds them to each new build
+views-update: views views-900 views-1000
 	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_*.lib views/base/
 	cp $(BUILD)/views900/$(TOP).lef $(BUILD)/views900/$(TOP)_*.lib views/stepping/
+	mkdir -p views/grade
+	cp $(BUILD)/views1000/$(TOP).lef $(BUILD)/views1000/$(TOP)_*.lib views/grade/
 
 # Clock skew and insertion delay at the port registers, after the tree and on the routed block
 clock-report: $(FLOW)/9_cts.odb
@@ -157,17 +218,29 @@ clock-report-routed: route-targets
 
 # Whole sign-off of the routed block, after the project's own checks. The run
 # writes to its own folder, which it empties first.
-# The stepping's sign-off follows even when the base fails, so that both verdicts are on record.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# The stepping's and the grade's sign-offs follow even when one before fails, so that all three
+# verdicts are on record. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 signoff: $(FINAL)/$(TOP).gds
 	$(MAKE) report clock-report targets route-targets clock-report-routed exception-report scan-check xcheck views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP); base=$$?; \
-	    $(MAKE) signoff-900; stepping=$$?; exit $$((base || stepping))
+	    $(MAKE) signoff-900; stepping=$$?; \
+	    $(MAKE) signoff-1000; grade=$$?; exit $$((base || stepping || grade))
 
 signoff-900: $(ECO)/$(TOP).gds
 	$(MAKE) eco-equiv eco-targets views-900
 	signoff run signoff/$(TOP)_900.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900; status=$$?; \
 	    $(MAKE) eco-report ECO_SIGNOFF=--signoff=$(BUILD)/signoff/$(TOP)_900/report.json && exit $$status
+
+signoff-1000: $(GRADE)/$(TOP).gds
+	$(MAKE) grade-equiv grade-targets grade-report clock-report-1000 views-1000
+	signoff run signoff/$(TOP)_1000.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_1000
+
+# Clock insertion delay and skew at the port registers of the grade, whose tree is the base's
+clock-report-1000: export REPORT_DB := $(GRADE)/round$(GRADE_LAST)/$(TOP).odb
+clock-report-1000: export REPORT_SPEF := $(GRADE)/round$(GRADE_LAST)/after.spef
+clock-report-1000: $(GRADE)/$(TOP).gds
+	$(call run_layout,scripts/clock_report.tcl,$(GRADE)/clock_report.txt)
+	sed -n '/^Clock report/,$$p' $(GRADE)/clock_report.txt
 
 # The stepping round's figures and every instance that it touched
 eco-report: $(ECO)/$(TOP).gds
@@ -221,7 +294,7 @@ targets: $(PLACED_DEF)
 
 # Reference model and the target check's own test
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_liberty_ports.py
+	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_eco_share.py tests/test_grade_report.py tests/test_liberty_ports.py
 
 # The test command of continuous integration
 ci: function ci-flow report targets scan-check xcheck model-test
