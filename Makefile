@@ -294,7 +294,7 @@ targets: $(PLACED_DEF)
 
 # Reference model and the target check's own test
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_eco_share.py tests/test_grade_report.py tests/test_liberty_ports.py
+	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_eco_share.py tests/test_grade_report.py tests/test_drc_windows.py tests/test_liberty_ports.py
 
 # The test command of continuous integration
 ci: function ci-flow report targets scan-check xcheck model-test
