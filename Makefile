@@ -137,7 +137,7 @@ $(GRADE)/$(TOP).odb: $(GRADE)/$(TOP).gds ;
 # The stepping's database timed at 1,000 ps and its failing ends sorted by cause, before the rounds
 grade-survey: $(ECO)/$(TOP).gds
 	$(call run_layout,eco/survey.tcl,$(GRADE)/survey.log)
-	sed -n '/^Survey:/p; /^Causes/,/^  logic/p' $(GRADE)/survey.log
+	sed -n '/^Survey/p; /^Causes/,/^  logic/p' $(GRADE)/survey.log
 
 # Each round's netlist proved equal to the frozen base netlist, its SLVT share and its report
 grade-equiv: $(GRADE)/$(TOP).gds

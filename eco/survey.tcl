@@ -26,6 +26,9 @@ grade_mode func
 puts "Survey of $input_db, clk period [get_property [get_clocks clk] period] ps"
 puts [grade_figures_line "Survey" [grade_figures]]
 
+puts [format "Survey, mode func: failing ends %d setup at SS, %d hold at FF" \
+    [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -scenes SS]] \
+    [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -scenes FF]]]
 set rows [failing_causes "mode func"]
 set file [open $out_dir/survey_ends.tsv w]
 puts $file "cause\tslack_ps\twire_um\tend\tstart"
@@ -56,5 +59,9 @@ foreach pattern {*u_count* *u_link_ram* *u_cache*} {
 puts "Worst hold, FF, mode func:"
 report_checks -path_delay min -scenes FF -digits 1
 grade_mode shift
+puts [format "Survey, mode shift: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF; failing ends %d setup, %d hold" \
+    [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]] \
+    [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]] \
+    [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]]
 puts "Worst hold, FF, mode shift:"
 report_checks -path_delay min -scenes FF -digits 1
