@@ -2,6 +2,11 @@ include = "signoff/tomura_qm.limits.toml"
 name = "tomura_qm_1000"
 design = "design_1000.json"
 
+# The core period of mode func. Its value is the grade's target; a timing probe at another period
+# (-D clk_period=...) is no sign-off of the grade, whose goal below holds the period to 1,000 ps.
+[vars]
+clk_period = "1000"
+
 [files]
 synth = "build/synth/tomura_qm.v"
 def = "build/eco1000/tomura_qm.def"
@@ -26,7 +31,7 @@ max = 0.03
 [[mode]]
 name = "func"
 sdc = ["constraints/tomura_qm.sdc"]
-vars = { clk_period = "1000" }
+vars = { clk_period = "$clk_period" }
 
 [[mode]]
 name = "shift"
