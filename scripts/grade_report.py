@@ -95,9 +95,9 @@ def main():
         print(f"Failing setup ends by cause, {when} the round:")
         print(causes[when].rstrip())
     print()
-    print(f"{'instance':60} {'change':10} {'before':28} after")
+    print("Every instance that the round touched: instance, change, cell before, cell after")
     for row in sorted(rows, key=lambda row: (row["change"], row["instance"])):
-        print(f"{row['instance']:60} {row['change']:10} {row['before']:28} {row['after']}")
+        print(f"{row['instance']} {row['change']} {row['before'] or '-'} {row['after'] or '-'}")
     for problem in problems:
         print(f"grade_report: FAIL, {problem}")
     return 1 if problems else 0
