@@ -340,3 +340,77 @@ testbench.
      - the mutation check of the sign-off run (29 of 30, 14 of 20), and the
        new cases, which fail on faults of the nibble compares, the register
        decode and the busy rule that the old bench passed
+
+A reading of the plan for the 1 GHz grade against the requirements and the
+released project found five cases before the first round. Each was fixed in
+the plan, the grade's configuration or the round scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The plan let a grade that missed 1,000 ps be signed off at the
+       shortest period that passed, so a slower part would read SIGNOFF PASS
+       as ``tomura_qm_1000``.
+     - high
+     - The 1,000 ps target stays in the grade's design file and in its goal
+       ``period_clk_ns`` at most 1.000. A miss after three rounds built on
+       different causes stands in ``signoff/pending`` with its best figure
+       and what limits it, and the README gives the shortest period at which
+       a timing run passed, from a probe that is no sign-off.
+     - runs grade-1 to grade-3 (three causes), the grade's sign-off run
+       (``runs/grade-signoff.rst``) and its pending rows
+   * - S2
+     - The stepping's round repaired hold to -0.5 ps, and sign-off reads
+       hold 0.7 ps worse than the flow, so swaps that shorten fast paths
+       could leave ends that fail at sign-off.
+     - high
+     - Every round repairs hold in both modes to +3 ps and then times setup
+       again; each round prints hold at FF in both modes and at the memory
+       pins before and after.
+     - each round's report (``runs/reports/grade-round*.txt``: hold +6.0 ps
+       in both modes, +12.1 ps at the memory pins) and the grade's sign-off
+       run (hold at FF)
+   * - S3
+     - A swap on the shared part of a memory write-data path (its hold chain)
+       shortens the FF path too, hold repair puts the delay back on the same
+       pin, and the rounds cycle.
+     - medium
+     - Setup repair holds the memory pins' hold chains (751 cells) by
+       dont_touch. Round 2 steps a chain cell down only where the pin's hold
+       at FF, checked at that swap, stays at +3 ps or more, and wins the rest
+       upstream. No round's hold repair added a cell.
+     - run grade-2 (the counter memories' pins from -82.9 to -48.2 ps, their
+       FF hold from +25.4 ps to no less than +12.1 ps)
+   * - S4
+     - The frozen check compares only the grid's own layers V7 to M9, while
+       the grid below M8 shares its layers with signals; and the grade's drop
+       and power were not to be reported beside the other revisions'.
+     - medium
+     - Each round lists the supply nets' wiring on every layer below the
+       frozen ones and stops on any difference from the base layout's
+       (``check_supply_wiring``). The grade's drop and power stand beside
+       the base's and the stepping's in the integration notes, with what each
+       leaves to the chip.
+     - each round's report (114,264 shapes, equal); ``make
+       supply-check-test``, which fails the check on the base layout with one
+       M2 supply shape taken out; the grade's sign-off run (power, ir)
+   * - S5
+     - Sign-off counts added and moved cells from the base over its placed
+       cells, while the stepping's round counted from its own start over all
+       cells with taps, so rounds that each report 2.9% would pass their own
+       check and fail at sign-off.
+     - medium
+     - ``scripts/eco_share.py`` counts every round together from the base
+       layout's DEF, on sign-off's cells (fillers, taps and macros aside),
+       and each round stops before writing a layout at 2.9% or more.
+     - the tests of ``make model-test`` (over the budget, a removed cell, a
+       wrong count, a missing section fail); the count run with the placed
+       netlist's DEF as a wrong base, which fails; each round's report (7
+       moved, 0.01% of 65,989); the grade's sign-off run (frozen, goals)
