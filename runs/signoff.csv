@@ -16,6 +16,24 @@ tomura_qm,setup_slack_ns,0.055374
 tomura_qm,synth_cells,55709
 tomura_qm,timed_endpoints,65313
 tomura_qm,wire_length_um,735742
+tomura_qm_1000,bench_cell_latency_cycles,6
+tomura_qm_1000,bench_deq_cells_per_kcycle,999
+tomura_qm_1000,bench_enq_cells_per_kcycle,1000
+tomura_qm_1000,bench_ptr_latency_cycles,5
+tomura_qm_1000,cell_area_um2,10089.5
+tomura_qm_1000,core_area_um2,56711.2
+tomura_qm_1000,die_area_um2,58862.2
+tomura_qm_1000,eco_cell_share,0.000106078
+tomura_qm_1000,excepted_endpoints,1612
+tomura_qm_1000,exceptions,13
+tomura_qm_1000,hold_slack_ns,0.005828
+tomura_qm_1000,max_delays_ns,13.222
+tomura_qm_1000,period_ns,1
+tomura_qm_1000,power_mw,84.0912
+tomura_qm_1000,setup_slack_ns,-0.029472
+tomura_qm_1000,synth_cells,55709
+tomura_qm_1000,timed_endpoints,65313
+tomura_qm_1000,wire_length_um,735912
 tomura_qm_900,bench_cell_latency_cycles,6
 tomura_qm_900,bench_deq_cells_per_kcycle,1000
 tomura_qm_900,bench_enq_cells_per_kcycle,1000
