@@ -55,7 +55,8 @@ east   M4     ``ring_clk``, ``ring_rst_n``, ``scan_in[8]`` and ``scan_out[8]``, 
 Clocks
 ------
 
-``clk`` runs at 865 MHz in the base revision and 900 MHz in the stepping.
+``clk`` runs at 865 MHz in the base revision and 900 MHz in the stepping; the
+1 GHz grade is built for 1,000 ps but does not meet it yet (see the README).
 ``ring_clk`` runs at 450 MHz (2,222 ps) and needs no relation to ``clk``. In
 scan shift both ports take the shift clock (see Test). The port budgets count
 from the mean clock arrival at the block's registers. The table gives the mean
@@ -79,7 +80,12 @@ wires by ``make clock-report-routed`` in run release-1. Sign-off's own figure
 for the port registers of ``clk`` at SS is 23.2 ps (run release-1).
 
 The stepping keeps the base revision's clock tree, which the frozen check of
-its sign-off found unchanged in run release-1.
+its sign-off found unchanged in run release-1. The 1 GHz grade keeps it too:
+``make clock-report-1000`` on the grade's last round gives the same insertion
+delays and skews as the table to 0.1 ps (the FF skew's distance from the mean
+13.7 ps against 13.8 ps), the small change coming from the port registers
+whose threshold the rounds swapped. So the grade needs no other clock
+planning than the base revision.
 
 Timing at the ports
 -------------------
@@ -87,23 +93,24 @@ Timing at the ports
 All ports are registered in the block. The budgets below are the delay that
 the chip may spend outside the block, given as input and output delay from
 the mean clock arrival. They are shares of the period, set at 900 MHz and kept
-at 865 MHz, and the locked limits of sign-off hold both revisions to them. The
+at 865 MHz and at 1 GHz, and the locked limits of sign-off hold every revision
+to them. The
 minimum delay is 0 at every port, so an input may change at the mean clock
 arrival and an output does not change before it. Sign-off drives each input
 with a ``BUFx2_ASAP7_75t_R`` and loads each output with 5 fF. In mode
 ``shift`` every port gets 40% of the 10,000 ps shift period (4,000 ps).
 
-====================================  ===============  ==========  ==========
-Ports                                 Share of period  At 865 MHz  At 900 MHz
-====================================  ===============  ==========  ==========
-``enq_`` in, ``ptr_`` out             40.5%            468 ps      450 ps
-``deq_`` in, ``cell_`` out            45.0%            520 ps      500 ps
-``rel_`` in, ``drop_`` out            35.1%            406 ps      390 ps
-``qstat_`` out                        54.9%            635 ps      610 ps
-``ring_in_`` in, ``ring_out_`` out    40.5% of 2,222   900 ps      900 ps
-scan controls and chains 0 to 7       40.0%            462 ps      444 ps
-scan chain 8                          40.0% of 2,222   889 ps      889 ps
-====================================  ===============  ==========  ==========
+====================================  ===============  ==========  ==========  ========
+Ports                                 Share of period  At 865 MHz  At 900 MHz  At 1 GHz
+====================================  ===============  ==========  ==========  ========
+``enq_`` in, ``ptr_`` out             40.5%            468 ps      450 ps      405 ps
+``deq_`` in, ``cell_`` out            45.0%            520 ps      500 ps      450 ps
+``rel_`` in, ``drop_`` out            35.1%            406 ps      390 ps      351 ps
+``qstat_`` out                        54.9%            635 ps      610 ps      549 ps
+``ring_in_`` in, ``ring_out_`` out    40.5% of 2,222   900 ps      900 ps      900 ps
+scan controls and chains 0 to 7       40.0%            462 ps      444 ps      400 ps
+scan chain 8                          40.0% of 2,222   889 ps      889 ps      889 ps
+====================================  ===============  ==========  ==========  ========
 
 The Liberty views ``views/base/tomura_qm_{SS,TT,FF}.lib`` and
 ``views/stepping/tomura_qm_{SS,TT,FF}.lib`` hold the arcs between each pin and
@@ -113,7 +120,11 @@ your own driver and wire in the chip. The tables give the worst arc of each
 group in the base revision's views at an input and clock transition of 10 ps
 and a load of 10 fF, as ``scripts/liberty_ports.py`` reads them (run
 release-1, ``build/views/port_arcs.txt``). The stepping's views differ by at
-most 3 ps. ``scan_en`` and ``scan_mode`` have no arcs, because the views are
+most 3 ps. The grade's views (``views/grade``, ``make views-1000``) differ by
+at most 7.0 ps: the setup arc of ``deq_`` is 13.6 ps at SS (20.6 in the
+base), ``ptr_`` drives out 3.3 ps sooner and ``rel_ready`` 2.7 ps later; the
+others move by under 1 ps. The grade's port paths meet their budgets at
+1,000 ps in sign-off's timing (no port end fails; see the README). ``scan_en`` and ``scan_mode`` have no arcs, because the views are
 written in mode ``func``, which holds them at 0.
 
 =====================  ========  =====  ================  ================
@@ -221,17 +232,23 @@ Power is measured at TT with the sustained workload. The static drop is counted
 on each rail from the M9 pins, against a budget of 3% of the 0.7 V supply
 (21 mV) to which the chip's drop down to those pins adds.
 
-================================  ===============  ===============
-Figure, run release-1             Base             Stepping
-================================  ===============  ===============
-Power at the workload, TT         77.5 mW          79.2 mW
-of it in the memories (estimate)  64.7 mW          65.9 mW
-Static IR drop in the block       2.23% (15.6 mV)  2.30% (16.1 mV)
-Left to the chip of the 3%        0.77% (5.4 mV)   0.70% (4.9 mV)
-================================  ===============  ===============
+================================  ===============  ===============  ===============
+Figure                            Base             Stepping         1 GHz grade
+================================  ===============  ===============  ===============
+Run                               release-1        release-1        grade-signoff
+Power at the workload, TT         77.5 mW          79.2 mW          84.1 mW
+of it in the memories (estimate)  64.7 mW          65.9 mW          69.5 mW
+Leakage                           1.46 mW          not read         1.48 mW
+Static IR drop in the block       2.23% (15.6 mV)  2.30% (16.1 mV)  2.49% (17.4 mV)
+Left to the chip of the 3%        0.77% (5.4 mV)   0.70% (4.9 mV)   0.51% (3.6 mV)
+================================  ===============  ===============  ===============
 
 Plan the chip's grid for the rest of the budget. A drop of at most 0.70%
-(4.9 mV) down to the block's M9 pins serves both revisions.
+(4.9 mV) down to the block's M9 pins serves the base revision and the
+stepping. The grade, at 1,000 ps and with 4,961 cells moved to lower
+thresholds, leaves 0.51% (3.6 mV); its power rests on the memories' typical
+views like the others', and it is not signed off (see the README), so plan
+for it only once it is.
 
 Test
 ----
@@ -261,16 +278,19 @@ Figures that are estimates
 
 Each memory has a single typical view, which timing derates by 10% at every
 corner. The figures that rest on these views are estimates: the memories'
-power (64.7 mW in the base revision, run release-1) and the slack of every path into or out of a
-memory, in both revisions. The port budgets and the ports' Liberty arcs end at
+power (64.7 mW in the base revision, run release-1; 69.5 mW in the grade, run
+grade-signoff) and the slack of every path into or out of a memory, in every
+revision. The grade's worst ends, the first counter memory's write-data pins,
+are such paths. The port budgets and the ports' Liberty arcs end at
 the port registers and do not rest on them.
 
 Views
 -----
 
 ``make views`` writes the base revision's views from its routed database
-into ``build/views``, and ``make views-900`` writes the stepping's into
-``build/views900``.
+into ``build/views``, ``make views-900`` writes the stepping's into
+``build/views900`` and ``make views-1000`` the 1 GHz grade's into
+``build/views1000``.
 
 ===========  ====================================================================
 View         Contents
@@ -286,11 +306,15 @@ constraints  ``tomura_qm_func.sdc`` and ``tomura_qm_shift.sdc``
 Each Liberty corner is written in a session of its own corner, so that no
 view carries another corner's delays, and with no driving cell on the ports.
 The constraints are modes ``func`` and ``shift`` as sign-off uses them,
-written by a layout session with the revision's period (1,156 ps or 1,111 ps).
+written by a layout session with the revision's period (1,156 ps, 1,111 ps or
+1,000 ps).
 The port budgets are resolved against the layout, so they name the register
 nearest the mean clock arrival.
 
-The LEF and Liberty views of both revisions are committed under
-``views/base`` and ``views/stepping``, and sign-off holds the committed views
-to each new build. GDS, netlist, SPEF and constraints are rebuilt by make and
+The LEF and Liberty views of the three revisions are committed under
+``views/base``, ``views/stepping`` and ``views/grade``, and sign-off holds the
+committed views to each new build. The grade's views describe a layout that
+misses its 1,000 ps target (see the README); its Liberty arcs are those of that
+layout and its ``minimum_period`` at SS is 1,048.2 ps, from the layout's own
+timing. GDS, netlist, SPEF and constraints are rebuilt by make and
 not committed.

@@ -116,11 +116,44 @@ Runs
      - 7 edges
      - 0 router, 0 deck
      - 10,089
+   * - grade-1
+     - timing round 1 of the 1 GHz grade (threshold swaps), at 1,000 ps
+     - -82.9 (flow)
+     - -1,075 (flow)
+     - 6.0 (func), 6.0 (shift), flow
+     - unchanged
+     - 0 router
+     - 10,089
+   * - grade-2
+     - timing round 2 (memory pins' hold chains, in-place sizes)
+     - -48.2 (flow)
+     - -1,119 (flow)
+     - 6.0 (func), 6.0 (shift), flow
+     - unchanged
+     - 0 router
+     - 10,089
+   * - grade-3
+     - timing round 3 (threshold passes, repeater sizes on long nets)
+     - -48.2 (flow)
+     - -911 (flow)
+     - 6.0 (func), 6.0 (shift), flow
+     - unchanged
+     - 0 router
+     - 10,090
+   * - grade-signoff
+     - whole sign-off of the grade at 1,000 ps (SIGNOFF FAIL: slack, goals)
+     - -29.5
+     - -397
+     - 5.8 (func), 5.8 (shift)
+     - unchanged
+     - 0 router, 0 deck
+     - 10,090
 
 For placement runs, slack is at the slow corner with ideal clocks and wires
 estimated from the placement, at 1,156 ps, and hold is at the slow corner
 before the clock tree. For routed runs, setup is at the slow corner and hold
-at the fast one, from sign-off's extraction. Overflow counts the global router's gcell edges over the
+at the fast one, from sign-off's extraction, except where "flow" marks the
+layout's own extraction (the grade's rounds). Overflow counts the global router's gcell edges over the
 adjusted capacity, all of which had real tracks free; the deck counts only
 rules that stock blocks do not break, on the windows that sign-off drew.
 Every figure on a memory path rests on its typical-only view and is an estimate.
