@@ -138,3 +138,30 @@ checks and the dequeue's ready, whose paths run over 400 um (37 ends, up to
 
 Not run in this round: the sign-off command. The survey's causes come from
 the flow's timing, not sign-off's.
+
+The rounds' own checks, seen to fail
+------------------------------------
+
+The cumulative count of added and moved cells (``scripts/eco_share.py``)
+counts all rounds together from the base layout's DEF, on the cells that
+sign-off's frozen check counts (every component but fillers, taps and macros:
+65,989 in the base layout). Given the placed, unrouted DEF as a wrong base, it
+fails::
+
+    $ python3 scripts/eco_share.py build/place/tomura_qm.def build/eco900/tomura_qm.def
+    Cumulative: 5606 cells added, 31296 moved, 780 removed from the base layout; share 55.92% of 65989 placed cells (base 61163); stop at 3.00%
+    eco_share: FAIL, 780 base cells removed (_056394_, _056425_, _056429_); share 55.92% reaches the stop at 3.00%
+
+Its tests in ``make model-test`` also fail it on a share at the stop, a removed
+cell, a wrong component count, a missing section and an unreadable line.
+
+The supply-wiring check (``check_supply_wiring``) lists 114,264 shapes of the
+supply nets on the layers below the frozen ones. ``make supply-check-test``
+passes it on the base layout as read and then takes one M2 shape of ``VDD``
+out; the check stops::
+
+    Supply wiring (base layout as read): 114264 shapes below the frozen layers, equal to the base layout
+    supply_test: took out VDD M2 293112 183861 295056 183879
+    Supply wiring (base layout, one M2 shape taken out): 1 base shapes missing, 0 new
+      missing: VDD M2 wire 293112 183861 295056 183879
+    supply_test: PASS, the check stopped: grade: the supply nets' wiring below M8 differs from the base layout (base layout, one M2 shape taken out)
