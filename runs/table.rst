@@ -148,6 +148,14 @@ Runs
      - unchanged
      - 0 router, 0 deck
      - 10,090
+   * - release-1.1
+     - GDS, ECO and grade rounds from a clean checkout, whole sign-off of the three revisions with the release bars (grade: SIGNOFF FAIL on its two open items)
+     - 55.4 (base), 18.8 (stepping), -29.5 (grade)
+     - 0, 0, -397
+     - 8.1 (base, stepping), 5.8 (grade)
+     - unchanged
+     - 0 router, 0 deck
+     - 10,089 and 10,090
 
 For placement runs, slack is at the slow corner with ideal clocks and wires
 estimated from the placement, at 1,156 ps, and hold is at the slow corner
