@@ -112,7 +112,7 @@ eco: $(ECO)/$(TOP).gds
 GRADE := $(BUILD)/eco1000
 GRADE_ROUNDS := 1 2 3
 GRADE_LAST := $(lastword $(GRADE_ROUNDS))
-GRADE_COMMON := eco/grade.tcl eco/grade_round.tcl flow/eco.tcl scripts/eco_share.py $(PLACE_LOAD)
+GRADE_COMMON := eco/grade.tcl eco/grade_round.tcl tools/hold_repair.tcl flow/eco.tcl scripts/eco_share.py $(PLACE_LOAD)
 $(ECO)/$(TOP).odb: $(ECO)/$(TOP).gds ;
 $(GRADE)/base_supply.txt: $(call stamps,eco/base_supply.tcl eco/grade.tcl $(FLOW_COMMON) $(FINAL)/$(TOP).odb)
 	$(call run_layout,eco/base_supply.tcl,$(LOGS)/14_base_supply.log)

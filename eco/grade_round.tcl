@@ -70,10 +70,11 @@ unset_dont_touch [get_cells $hold_chains]
 puts [grade_figures_line "After setup repair" [grade_figures]]
 
 # Hold in both modes, to a positive margin that covers the gap to sign-off; then setup again
+source tools/hold_repair.tcl
 grade_mode func
-repair_timing -hold -hold_margin $grade_hold_margin -skip_pin_swap -hold_missed_only
+grade_hold_repair $grade_hold_margin
 grade_mode shift
-repair_timing -hold -hold_margin $grade_hold_margin -skip_pin_swap -hold_missed_only
+grade_hold_repair $grade_hold_margin
 grade_mode func
 puts [grade_figures_line "After hold repair" [grade_figures]]
 

@@ -37,8 +37,7 @@ foreach row $rows {
 }
 close $file
 
-# Where the time goes on the worst late path of each register, and the worst path of each cause
-report_failing_paths -format tsv -scene SS -file $out_dir/survey_failing.tsv
+# The worst paths, and the worst path of each memory group
 puts "Hold chains in front of the memory pins: [llength [memory_hold_chains]] cells"
 puts "Worst paths:"
 report_checks -path_delay max -scenes SS -format end -group_path_count 20

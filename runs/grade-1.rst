@@ -54,8 +54,9 @@ data (the next-head loop and its kin); a register path inside the enqueue unit
 
 What the paths show:
 
-* Logic dominates. The laypnr report of failing registers gives the worst
-  path of each register: 16 to 36 gates, 450 to 930 ps of cell delay, 30 to
+* Logic dominates. A report of each failing register's worst path, written
+  by a command of the layout tool's own in a first form of the survey (the
+  committed survey keeps to OpenROAD's commands and no longer writes it), gives: 16 to 36 gates, 450 to 930 ps of cell delay, 30 to
   170 ps of wire. The free-list banks alone hold 30 failing registers and
   -30.8 ns of the TNS. Two thirds of the block's cells are RVT (58,012 of
   65,989 placed cells; 5,845 LVT, 2,132 SLVT), against a bar of 28% SLVT.

@@ -14,7 +14,7 @@ queue state whose cells lie over 400 um apart in all. The worst of them
 (``u_link.link_err_row[7]``) crosses the die on nets of 56 to 82 um, five
 driven by the base's repeaters (BUFx3 to BUFx6f, INVx4, up to 29 fF and 49 ps
 a stage) and two by complex gates at their largest size (OA222x2 and AO332x2,
-60 to 80 ps each). laypnr's report of failing registers puts those paths'
+60 to 80 ps each). The same kind of report of failing registers (see grade-1) puts those paths'
 wires at about 2,480 ps/mm against 320 ps/mm for the best wires. A few cells
 that the earlier rounds had not reached now stood on the worst paths at RVT
 and LVT.
@@ -43,8 +43,9 @@ Tries that failed
   strong SLVT buffer beside each complex gate that drives such a net (three
   nets); after routing that cost 3.4 ps at two ends (``u_dequeue.deq_ready`` and
   ``u_link.link_fix_word[6]``), so the round does not add buffers.
-* Routing the failing paths' long nets (46 nets, 1,909 um) on M4 to M7 by
-  ``set_net_routing``, tried in a session of its own on grade-1's database:
+* Routing the failing paths' long nets (46 nets, 1,909 um) on M4 to M7 alone,
+  by a per-net layer range that only the layout tool's own commands set, tried
+  in a session of its own on grade-1's database:
   global routing took them, and detailed routing ended
   with 4,270 markers, most of them M1 spacing at the supply rails far from
   those nets, after the router found an output pin (``scan_out[6]``) walled
