@@ -49,3 +49,13 @@ built layouts, the project's own checks and views included) took about 2 hours
 Not run in release-1.1: the DRC draws with seeds (``runs/drc-draws.rst``),
 which ran on the same layouts before it, and the timing probe at 1,030 ps
 (run grade-signoff).
+
+After the release
+-----------------
+
+After run release-1.1 the rounds' hold repair moved into a procedure of
+``tools/`` (commits 762a574 and 28c8b2d), since one of its options is the layout
+tool's own, and the survey stopped writing a report that only that tool's own
+command writes. ``make grade`` on the new tree ran the three rounds again and
+wrote DEFs equal to those of release 1.1 byte for byte, so the released
+figures stand for it.
