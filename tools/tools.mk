@@ -3,11 +3,12 @@
 THREADS := 4
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Synthesis: $(1) is the output folder, $(2) the parameter settings of the top
+# Synthesis: $(1) is the output folder, $(2) the parameter settings of the top, $(3) the sources
+# (the RTL when left out)
 define run_synthesis
 	mkdir -p $(1)
 	env SYNTH_TOP=$(TOP) SYNTH_OUT=$(abspath $(1)) SYNTH_LIB_DIR=$(LIB_DIR) SYNTH_THREADS=$(THREADS) \
-	    SYNTH_PARAMETERS="$(2)" SYNTH_SOURCES="$(RTL)" SYNTH_SDC_DIR=/opt/signoff SYNTH_SDC=constraints/$(TOP).sdc \
+	    SYNTH_PARAMETERS="$(2)" SYNTH_SOURCES="$(or $(3),$(RTL))" SYNTH_SDC_DIR=/opt/signoff SYNTH_SDC=constraints/$(TOP).sdc \
 	    gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h FLOW-040 $(1)/synth.log
 endef
