@@ -220,10 +220,14 @@ it takes, exactly 5 cycles after the descriptor and in descriptor order.
      - ``ptr_discard``
      - ``ptr_cell``
      - Other outputs
-   * - admitted packet, any cell
+   * - admitted packet, cell that finds a free pointer
      - 0
      - new pointer
      - the cell is appended to its queue
+   * - admitted packet, cell that finds no free pointer (see Admission)
+     - 1
+     - 0
+     - counted at 0x021A
    * - dropped packet, first cell, reported
      - 0
      - new pointer
@@ -292,7 +296,22 @@ a pointer, and the mirror pool always has its cells. A ring write that raises
 a reserve or the pool size, or a double-bit error in a free-list word, can
 leave fewer free pointers than that until cells leave. In that time a cell of
 an admitted packet that finds no free pointer is answered with
-``ptr_discard`` = 1 and is not stored.
+``ptr_discard`` = 1 and ``ptr_cell`` = 0 and is not stored. It gets no drop
+report, and the other cells of its packet stay admitted, so a later cell is
+stored if a pointer has come free by then. The stored cells keep their own
+``cell_first`` and ``cell_last``, so a packet that lost its first cell leaves
+its queue with no cell marked first. Counter word 1 is updated only by a
+stored last cell, so a packet whose last cell finds no pointer changes
+neither the marked packets nor the depth watermark.
+
+At the ``ptr_`` port a first cell answered this way looks like an unreported
+drop. You tell the two apart by the counters. The packet was admitted, so it
+adds nothing to counter word 0 or to the unreported drops at 0x0216.
+Instead, register 0x021A (revision ``tomura_qm_900_eco1`` on) counts every
+cell of an admitted packet that is answered with ``ptr_discard`` = 1, first
+cell or not. The count moves one edge before the cell's ``ptr_`` response, so
+for a cell sampled at edge *e* it moves at edge *e* + 4 and the response
+comes at edge *e* + 5.
 
 Drop reports
 ~~~~~~~~~~~~
@@ -301,6 +320,7 @@ A dropped packet's first cell is kept and reported only when all of these
 hold. Otherwise the drop is counted as unreported and the cell is discarded.
 
 * *M* < *P*.
+* A free pointer is left for the cell (see the end of Admission).
 * The flow cache is free. It checks a first cell in the cycle after the
   descriptor and, after a report, writes in the cycle after that, so a
   dropped first cell that arrives one cycle after a reported one is never
@@ -391,12 +411,12 @@ Each queue has two 64-bit counter words.
    * - 1
      - 63:32
      - marked packets
-     - +1 on a marked packet's last cell
+     - +1 on a marked packet's stored last cell
    * - 1
      - 13:0
      - depth watermark
-     - on an admitted packet's last cell, the larger of the field and the
-       packet's peak
+     - on an admitted packet's stored last cell, the larger of the field and
+       the packet's peak
 
 Bits 31:14 of word 1 read 0. Counters wrap at their width. A packet's peak is
 the largest length of its queue just after one of its cells was appended, as
@@ -583,9 +603,19 @@ carry 32 bits.
      - RO
      - unfilled reserves *V* [19:0]
      - 1024
+   * - 0x021A
+     - RO
+     - cells of admitted packets discarded for want of a free pointer
+       (revision ``tomura_qm_900_eco1`` on)
+     - 0
 
 A queue settings write with an alpha code of 7 stores 6. *V* follows every
-reserve write. The counters at 0x0210 to 0x0216 saturate at 2^32 - 1.
+reserve write. The counters at 0x0210 to 0x0216 and 0x021A saturate at
+2^32 - 1.
+
+Register 0x021A is present from revision ``tomura_qm_900_eco1`` on. The
+released revisions (``tomura_qm``, ``tomura_qm_900`` and ``tomura_qm_1000``)
+do not have it and answer a read of 0x021A with an address error.
 
 Error injection flips the enabled bits, counted over the whole stored word
 (data and check bits, 0 to 38 for a link word and 0 to 121 for a free-list
@@ -608,7 +638,9 @@ in the cycle after the bad read is lost with the rest, and the pointers of the l
 free lists until the next core reset.
 
 A double-bit error in a free-list word is counted and logged, and the word's
-pointers are lost until the next core reset. *F* falls by their number.
+pointers are lost until the next core reset. *F* falls by their number. Cells
+of admitted packets that then find no free pointer are discarded and counted
+at 0x021A (see Admission).
 
 No error stops a port.
 
@@ -661,9 +693,10 @@ just after an edge of their own clock, also when a reset pin falls in
 mid-cycle.
 
 A core reset alone empties every queue, voids every pointer handed out before
-it, clears the counters, the flow cache, the error counters and the mirror
-count, and sets the registers to their reset values. Initialization then
-writes every bank's 2,048 pointers, which takes about 260 cycles, after which
+it, clears the counters, the flow cache, the error counters at 0x0210 to
+0x0216, the count at 0x021A and the mirror count, and sets the registers to
+their reset values. Initialization then writes every bank's 2,048 pointers,
+which takes about 260 cycles, after which
 ``enq_ready``, ``deq_ready`` and ``rel_ready`` rise and the status register
 reads 1. The buffer block and the mirror side must discard every pointer that
 they held before the reset and never release it. The ring keeps running,

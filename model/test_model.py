@@ -91,6 +91,7 @@ def test_register_map():
     assert qm.register(0x0217) == ("free_count", None, "RO")
     assert qm.register(0x00C0) is None
     assert qm.register(0x0204) is None
+    assert qm.register(0x021A) is None
     model = qm.Slice()
     assert model.write(0x0217, 1) == qm.KIND_ADDRESS_ERROR
     assert model.write(0x0300, 1) == qm.KIND_ADDRESS_ERROR
@@ -268,6 +269,105 @@ def test_watermark_counts_same_cycle_dequeue_first():
         if dequeued:
             model.dequeue(23, 6)
         assert qm.split_word1(model.read(0x0146)[1]) == (0, watermark)
+
+
+# Cells that find no pointer
+
+def starving_slice(free_pointers=()):
+    # leave only the given pointers in the free lists
+    model = qm.Slice(qm.ECO1)
+    for bank in model.free:
+        bank.clear()
+    for ptr in free_pointers:
+        model.release(0, ptr)
+    return model
+
+
+def test_starved_first_cell_is_not_a_drop():
+    model = starving_slice()
+    assert model.enqueue(10, 3, 1, 0, 256, 700, flow=0x77) == (True, 0, None)
+    model.release(11, 0x0805)
+    assert model.enqueue(11, 3, 0, 0, 256) == (False, 0x0805, None)
+    assert model.enqueue(12, 3, 0, 1, 188) == (True, 0, None)
+    assert model.read(0x021A) == (qm.KIND_READ_DATA, 2)
+    assert model.read(0x0216) == (qm.KIND_READ_DATA, 0)
+    assert model.read(0x0103) == (qm.KIND_READ_DATA, 0)
+    assert model.read(0x0143) == (qm.KIND_READ_DATA, 0)
+    assert model.mirrored == 0
+    cell = model.dequeue(20, 3)
+    assert (cell.ptr, cell.first, cell.last) == (0x0805, 0, 0)
+
+
+def test_starved_middle_cell_leaves_packet_admitted():
+    model = starving_slice([0x0001])
+    assert model.enqueue(10, 3, 1, 0, 256, 700) == (False, 0x0001, None)
+    assert model.enqueue(11, 3, 0, 0, 256) == (True, 0, None)
+    model.release(12, 0x1002)
+    assert model.enqueue(12, 3, 0, 1, 188) == (False, 0x1002, None)
+    assert model.read(0x021A)[1] == 1
+    assert model.read(0x0083)[1] == 2
+    assert qm.split_word1(model.read(0x0143)[1]) == (0, 2)
+
+
+def test_starved_last_cell_gives_no_word1_update():
+    model = starving_slice([0x0001, 0x0002, 0x0803])
+    model.write(0x0003, qm.pack_settings(16, 0, 3))
+    model.enqueue(10, 3, 1, 1, 64, 64)
+    assert model.enqueue(20, 3, 1, 0, 256, 700, ecn=1)[0] is False
+    assert model.enqueue(21, 3, 0, 0, 256)[0] is False
+    assert model.enqueue(22, 3, 0, 1, 188) == (True, 0, None)
+    assert model.read(0x021A)[1] == 1
+    assert model.read(0x0083)[1] == 3
+    # only the one-cell packet ahead reached word 1
+    assert qm.split_word1(model.read(0x0143)[1]) == (0, 1)
+    assert model.dequeue(30, 3).ce is False
+    assert model.dequeue(31, 3).ce is True
+
+
+def test_dropped_first_cell_with_no_pointer_is_unreported():
+    model = dropping_slice()
+    for bank in model.free:
+        bank.clear()
+    assert model.enqueue(200, 1, 1, 1, 64, 64, flow=0x201) == (True, 0, None)
+    assert model.unreported == 1
+    assert model.mirrored == 0
+    assert model.starved_cells == 0
+
+
+def test_starved_count_saturates():
+    model = starving_slice()
+    model.starved_cells = qm.MASK32 - 1
+    for edge in (10, 11, 12):
+        model.enqueue(edge, 0, 1, 1, 64, 64)
+    assert model.read(0x021A) == (qm.KIND_READ_DATA, qm.MASK32)
+
+
+def test_core_reset_clears_starved_count():
+    model = starving_slice()
+    model.enqueue(10, 0, 1, 1, 64, 64)
+    assert model.read(0x021A)[1] == 1
+    model.core_reset()
+    assert model.read(0x021A) == (qm.KIND_READ_DATA, 0)
+    assert model.free_count() == 8192
+
+
+@pytest.mark.parametrize("revision", qm.RELEASED)
+def test_released_revisions_have_no_starved_count(revision):
+    model = qm.Slice(revision)
+    assert qm.register(0x021A, revision) is None
+    assert model.read(0x021A) == (qm.KIND_ADDRESS_ERROR, 0)
+    assert model.write(0x021A, 1) == qm.KIND_ADDRESS_ERROR
+    assert model.read(0x0219) == (qm.KIND_READ_DATA, 1024)
+
+
+def test_eco1_revision_reads_starved_count():
+    model = qm.Slice(qm.ECO1)
+    assert qm.register(0x021A, qm.ECO1) == ("starved_cells", None, "RO")
+    assert model.read(0x021A) == (qm.KIND_READ_DATA, 0)
+    assert model.write(0x021A, 1) == qm.KIND_ADDRESS_ERROR
+    assert model.read(0x021B) == (qm.KIND_ADDRESS_ERROR, 0)
+    with pytest.raises(ValueError):
+        qm.Slice("tomura_qm_800")
 
 
 def test_release_into_full_bank_is_an_error():

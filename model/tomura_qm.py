@@ -108,15 +108,38 @@ FIXED_REGISTERS = {
 }
 
 
-def register(address):
+# Revisions
+
+RELEASED = ("tomura_qm", "tomura_qm_900", "tomura_qm_1000")
+ECO1 = "tomura_qm_900_eco1"
+REVISIONS = RELEASED + (ECO1,)
+ECO1_REGISTERS = {
+    0x021A: ("starved_cells", "RO", 0, MASK32),
+}
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision}")
+
+
+def fixed_registers(revision):
+    check_revision(revision)
+    if revision == ECO1:
+        return {**FIXED_REGISTERS, **ECO1_REGISTERS}
+    return FIXED_REGISTERS
+
+
+def register(address, revision=RELEASED[0]):
     """Return (name, queue, access) or None for an unmapped address."""
     banks = [(0x0000, "queue_settings", "RW"), (0x0080, "queue_length", "RO"),
              (0x0100, "counter_word0", "RO"), (0x0140, "counter_word1", "RO")]
     for base, name, access in banks:
         if base <= address < base + QUEUES:
             return name, address - base, access
-    if address in FIXED_REGISTERS:
-        name, access, _, _ = FIXED_REGISTERS[address]
+    fixed = fixed_registers(revision)
+    if address in fixed:
+        name, access, _, _ = fixed[address]
         return name, None, access
     return None
 
@@ -237,7 +260,9 @@ class Slice:
     one of the outcomes that the slice may give.
     """
 
-    def __init__(self):
+    def __init__(self, revision=RELEASED[0]):
+        check_revision(revision)
+        self.revision = revision
         self.settings = [RESET_SETTINGS] * QUEUES
         self.pool = 16
         self.window = 4096
@@ -253,6 +278,7 @@ class Slice:
         self.mirrored = 0
         self.cache = FlowCache()
         self.unreported = 0
+        self.starved_cells = 0
         self.release_errors = 0
         self.packet = None
         self.last_report_edge = None
@@ -260,7 +286,7 @@ class Slice:
 
     def core_reset(self):
         """Return to the reset state, outside any packet."""
-        self.__init__()
+        self.__init__(self.revision)
 
     # registers
     def unfilled(self):
@@ -271,7 +297,7 @@ class Slice:
         return sum(len(bank) for bank in self.free)
 
     def write(self, address, value):
-        entry = register(address)
+        entry = register(address, self.revision)
         if entry is None or entry[2] != "RW":
             return KIND_ADDRESS_ERROR
         name, queue, _ = entry
@@ -285,7 +311,7 @@ class Slice:
         return KIND_WRITE_DONE
 
     def read(self, address):
-        entry = register(address)
+        entry = register(address, self.revision)
         if entry is None:
             return KIND_ADDRESS_ERROR, 0
         name, queue, _ = entry
@@ -296,6 +322,7 @@ class Slice:
                   "mirror_pool": lambda: self.pool, "report_window": lambda: self.window,
                   "release_errors": lambda: self.release_errors,
                   "unreported_drops": lambda: self.unreported,
+                  "starved_cells": lambda: self.starved_cells,
                   "free_count": self.free_count, "status": lambda: 1,
                   "unfilled_reserves": self.unfilled}
         return KIND_READ_DATA, values.get(name, lambda: 0)()
@@ -311,7 +338,7 @@ class Slice:
             if self.free[bank]:
                 self.next_bank = (bank + 1) % 4
                 return self.free[bank].popleft()
-        raise RuntimeError("no free pointer for an admitted cell")
+        return None
 
     def release(self, edge, ptr, mirror=False):
         bank = ptr >> 11
@@ -339,7 +366,11 @@ class Slice:
             drop = {"ptr": ptr, "queue": packet["queue"], "bytes": packet["bytes"],
                     "reason": 1 if packet["decision"] == EXHAUSTION else 0}
             return False, ptr, drop
+        # discard an admitted cell that finds no pointer, the packet stays admitted
         ptr = self._allocate()
+        if ptr is None:
+            self.starved_cells = min(self.starved_cells + 1, MASK32)
+            return True, 0, None
         queue = packet["queue"]
         self.cells[queue].append(Cell(edge, ptr, cell_bytes, first, last, packet["ce"]))
         self.length[queue] += 1
@@ -361,7 +392,9 @@ class Slice:
             packets, nbytes = split_word0(self.word0[queue])
             self.word0[queue] = counter_word0(packets + 1, nbytes + pkt_bytes)
             cache_free = self.last_report_edge != edge - 1
-            if (self.mirrored < self.pool and cache_free
+            # A kept first cell needs its pointer at once, so with none free the drop goes unreported.
+            pointer_free = self.free_count() > 0
+            if (self.mirrored < self.pool and pointer_free and cache_free
                     and not self.cache.suppresses(flow, edge, self.window)):
                 packet["reported"] = True
                 self.mirrored += 1
