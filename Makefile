@@ -192,6 +192,8 @@ views-900: $(ECO)/$(TOP).gds
 	$(call write_views,$(ECO)/$(TOP).odb,$(BUILD)/views900,VIEW_CLK_PERIOD=1111,$(ECO)/$(TOP).gds)
 views-1000: $(GRADE)/$(TOP).gds
 	$(call write_views,$(GRADE)/$(TOP).odb,$(BUILD)/views1000,VIEW_CLK_PERIOD=1000,$(GRADE)/$(TOP).gds)
+views-eco1: $(ECO1)/$(TOP).gds
+	$(call write_views,$(ECO1)/$(TOP).odb,$(BUILD)/views_eco1,VIEW_CLK_PERIOD=1111,$(ECO1)/$(TOP).gds)
 view-corner:
 	$(call run_layout,flow/views.tcl,$(VIEW_DIR)/views_$(VIEW_CORNER).log)
 	tail -1 $(VIEW_DIR)/views_$(VIEW_CORNER).log
@@ -200,11 +202,13 @@ view-constraints:
 	tail -1 $(VIEW_DIR)/constraints_$(VIEW_MODE).log
 
 # Copy the built LEF and Liberty of the three revisions into views/, where sign-off holds them to each new build
-views-update: views views-900 views-1000
+views-update: views views-900 views-1000 views-eco1
 	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_*.lib views/base/
 	cp $(BUILD)/views900/$(TOP).lef $(BUILD)/views900/$(TOP)_*.lib views/stepping/
-	mkdir -p views/grade
+	mkdir -p views/grade views/eco1
 	cp $(BUILD)/views1000/$(TOP).lef $(BUILD)/views1000/$(TOP)_*.lib views/grade/
+	cp $(BUILD)/views_eco1/$(TOP).lef $(BUILD)/views_eco1/$(TOP)_*.lib views/eco1/
+	cp $(ECO1_LAYOUT)/spares.csv views/eco1/spare_cells.csv
 
 # Clock skew and insertion delay at the port registers, after the tree and on the routed block
 clock-report: $(FLOW)/9_cts.odb
@@ -218,13 +222,14 @@ clock-report-routed: route-targets
 
 # Whole sign-off of the routed block, after the project's own checks. The run
 # writes to its own folder, which it empties first.
-# The stepping's and the grade's sign-offs follow even when one before fails, so that all three
-# verdicts are on record. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
+# The stepping's, the grade's and the ECO's sign-offs follow even when one before fails, so that all
+# four verdicts are on record. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 signoff: $(FINAL)/$(TOP).gds
 	$(MAKE) report clock-report targets route-targets clock-report-routed exception-report scan-check xcheck views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP); base=$$?; \
 	    $(MAKE) signoff-900; stepping=$$?; \
-	    $(MAKE) signoff-1000; grade=$$?; exit $$((base || stepping || grade))
+	    $(MAKE) signoff-1000; grade=$$?; \
+	    $(MAKE) signoff-eco1; eco1=$$?; exit $$((base || stepping || grade || eco1))
 
 signoff-900: $(ECO)/$(TOP).gds
 	$(MAKE) eco-equiv eco-targets views-900
@@ -234,6 +239,10 @@ signoff-900: $(ECO)/$(TOP).gds
 signoff-1000: $(GRADE)/$(TOP).gds
 	$(MAKE) grade-equiv grade-targets grade-report clock-report-1000 views-1000
 	signoff run signoff/$(TOP)_1000.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_1000
+
+signoff-eco1: $(ECO1)/$(TOP).gds
+	$(MAKE) eco1-equiv eco1-targets eco1-scan-check eco1-report views-eco1
+	signoff run signoff/$(TOP)_900_eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900_eco1
 
 # Clock insertion delay and skew at the port registers of the grade, whose tree is the base's
 clock-report-1000: export REPORT_DB := $(GRADE)/round$(GRADE_LAST)/$(TOP).odb
@@ -294,7 +303,7 @@ targets: $(PLACED_DEF)
 
 # Reference model and the target check's own test
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_eco_share.py tests/test_grade_report.py tests/test_drc_windows.py tests/test_liberty_ports.py
+	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_eco_share.py tests/test_grade_report.py tests/test_drc_windows.py tests/test_liberty_ports.py tests/test_eco1_report.py
 
 # The test command of continuous integration
 ci: function ci-flow report targets scan-check xcheck model-test
@@ -335,3 +344,75 @@ xcheck: $(CELL_MODELS)
 	$(call run_simulation,$(XCHECK)/unknown_deq_valid/files.f,$(XCHECK)/unknown_deq_valid/sim.log,xcheck)
 	@echo "xcheck: PASS, no unknown control output after reset, and both bad inputs are caught"
 .PHONY: scan-check xcheck
+
+# Functional ECO 1 on the stepping: the RTL and bench changes are patches that apply to copies
+# under build/eco1, so that rtl/ and tb/ stay as released
+ECO1 := $(BUILD)/eco1
+ECO1_RTL := $(patsubst rtl/%,$(ECO1)/rtl/%,$(RTL))
+$(ECO1)/rtl/patched.txt: $(call stamps,$(RTL) eco/rtl.patch)
+	rm -rf $(ECO1)/rtl && mkdir -p $(ECO1)/rtl
+	cp $(RTL) $(ECO1)/rtl/
+	patch -s -p1 -d $(ECO1) < eco/rtl.patch
+	cd $(ECO1) && sha256sum rtl/*.sv > rtl/patched.txt
+$(ECO1_RTL): $(ECO1)/rtl/patched.txt ;
+eco1-rtl: $(ECO1)/rtl/patched.txt
+
+# The patched RTL synthesized: the reference of the ECO's equivalence and sign-off's files.synth
+ECO1_SYNTH := $(ECO1)/synth/$(TOP).v
+$(ECO1_SYNTH): $(call stamps,$(ECO1_RTL) tools/synth.tcl $(wildcard constraints/*.sdc)) $(STAMPS)/synth.config
+	$(call run_synthesis,$(ECO1)/synth,CLASSES=$(CLASSES),$(ECO1_RTL))
+eco1-synth: $(ECO1_SYNTH)
+.PHONY: eco1-rtl eco1-synth
+
+TB := $(sort $(wildcard tb/*.sv))
+ECO1_TB := $(patsubst tb/%,$(ECO1)/tb/%,$(TB))
+$(ECO1)/tb/patched.txt: $(call stamps,$(TB) eco/tb.patch)
+	rm -rf $(ECO1)/tb && mkdir -p $(ECO1)/tb
+	cp $(TB) $(ECO1)/tb/
+	patch -s -p1 -d $(ECO1) < eco/tb.patch
+	cd $(ECO1) && sha256sum tb/*.sv > tb/patched.txt
+$(ECO1_TB): $(ECO1)/tb/patched.txt ;
+eco1-tb: $(ECO1)/tb/patched.txt
+.PHONY: eco1-tb
+
+# Bench, coverage and mutants of the patched RTL with the patched bench
+eco1-function: $(ECO1)/rtl/patched.txt $(ECO1)/tb/patched.txt
+	signoff run signoff/$(TOP)_900_eco1.toml --only design,bench,coverage,mutants --out $(BUILD)/ci/function_eco1
+.PHONY: eco1-function
+
+# The patch netlist: the new registers' cones and the read-data select, from both synthesized netlists
+$(ECO1)/patch.tcl: $(call stamps,scripts/eco1_patch.py $(ECO1_SYNTH) $(SYNTH_NETLIST))
+	python3 scripts/eco1_patch.py $(ECO1_SYNTH) $(SYNTH_NETLIST) --lib-dir $(LIB_DIR) -o $@
+
+# The ECO stage on the stepping's routed database: new logic, spares, routing of the changed nets
+ECO1_LAYOUT := $(ECO1)/layout
+$(ECO1_LAYOUT)/$(TOP).odb: $(call stamps,eco/eco1.tcl eco/functional.tcl eco/grade.tcl tools/hold_repair.tcl flow/eco.tcl flow/scan.tcl $(PLACE_LOAD) $(ECO1)/patch.tcl $(ECO)/$(TOP).odb $(GRADE)/base_supply.txt)
+	$(call run_layout,eco/eco1.tcl,$(LOGS)/15_eco1.log)
+	grep -h "^Before:\|^After\|^ECO\|^Spares\|^Chains\|^New paths\|^Supply wiring" $(LOGS)/15_eco1.log
+$(ECO1)/$(TOP).gds: $(call stamps,scripts/merge_gds.py $(ECO1_LAYOUT)/$(TOP).odb)
+	cp $(ECO1_LAYOUT)/$(TOP).odb $(ECO1_LAYOUT)/$(TOP).def $(ECO1_LAYOUT)/$(TOP).v $(ECO1)/
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO1)/$(TOP).def -rd gds_file=$@ > $(LOGS)/15_gds.log 2>&1 || { tail -20 $(LOGS)/15_gds.log; exit 1; }
+	tail -1 $(LOGS)/15_gds.log
+eco1: $(ECO1)/$(TOP).gds
+$(ECO1)/$(TOP).odb: $(ECO1)/$(TOP).gds ;
+.PHONY: eco1
+
+# Equivalence of the ECO's netlist with the patched RTL's synthesized netlist, its targets, its
+# scan chains and its report
+eco1-equiv: $(ECO1)/$(TOP).gds
+	$(call run_equivalence,$(ECO1)/$(TOP).v,$(ECO1_SYNTH),eco1/equiv)
+eco1-targets: export REPORT_DB := $(ECO1)/$(TOP).odb
+eco1-targets: export REPORT_CLK_PERIOD := 1111
+eco1-targets: $(ECO1)/$(TOP).gds
+	$(call run_layout,scripts/report_place.tcl,$(ECO1)/report.txt)
+	python3 scripts/check_targets.py $(ECO1)/report.txt --sizing $(FLOW)/sizing.txt
+eco1-scan-check: $(ECO1)/$(TOP).gds $(NETLIST_MODELS)
+	python3 tests/scan/chains.py $(ECO1)/$(TOP).v $(SCAN)/eco1 $(addprefix --file ,$(SCAN_SOURCES))
+	$(call run_simulation,$(SCAN)/eco1/files.f,$(SCAN)/eco1/sim.log,scan-check)
+	@echo "eco1-scan-check: PASS, every chain of the ECO's netlist shifts its pattern"
+eco1-report: $(ECO1)/$(TOP).gds
+	python3 scripts/eco_share.py $(ECO)/$(TOP).def $(ECO1)/$(TOP).def --stop 0.03 --list $(ECO1)/share.csv > $(ECO1)/share.txt; \
+	    status=$$?; cat $(ECO1)/share.txt; test $$status -eq 0
+	python3 scripts/eco1_report.py $(LOGS)/15_eco1.log $(ECO1_LAYOUT) $(ECO1)/share.txt > $(ECO1)/eco1_report.txt; \
+	    status=$$?; sed -n '1,/^Instances/p' $(ECO1)/eco1_report.txt; grep FAIL $(ECO1)/eco1_report.txt; exit $$status
+.PHONY: eco1-equiv eco1-targets eco1-scan-check eco1-report views-eco1 signoff-eco1

@@ -1,0 +1,81 @@
+include = "signoff/tomura_qm.limits.toml"
+name = "tomura_qm_900_eco1"
+design = "design_900_eco1.json"
+
+[files]
+synth = "build/eco1/synth/tomura_qm.v"
+def = "build/eco1/tomura_qm.def"
+gds = "build/eco1/tomura_qm.gds"
+
+[frozen]
+start = "build/eco900/tomura_qm.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Signal routing ends at M7, so these carry the power grid alone
+layers = ["V7", "M8", "V8", "M9"]
+except = ["u_config.starved_cells*", "u_enqueue.ptr_starved*"]
+reason = "a functional change on the stepping's routed layout adds cells on free sites, spares among them, and reroutes only the changed nets; no start cell moves or goes. The new count's 33 flops are the clock tree's only new sinks, each on an existing leaf next to it"
+
+[[goal]]
+figure = "period_clk_ns"
+max = 1.111
+
+[[goal]]
+figure = "eco_cell_share"
+value = "(cells_added + cells_moved) / placed_cells"
+max = 0.03
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tomura_qm.sdc"]
+vars = { clk_period = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tomura_qm_shift.sdc"]
+
+# Hand-off views, built by make views-eco1
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/views_eco1/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/views_eco1/*.lib"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each caught by an asynchronously cleared pair and synchronized to its clock in both directions by two more flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.request_toggle", "u_ring_cdc.ack_toggle", "u_ring_cdc.core_ready", "u_ring_reset.u_settle.g_bit[0].u_second"]
+reason = "request and acknowledge toggles of the ring handshake, the core's ready level and the ring reset, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.hold_write", "u_ring_cdc.hold_addr", "u_ring_cdc.hold_data", "u_ring_cdc.request_tag", "u_ring_cdc.ack_tag", "u_ring_cdc.ack_status", "u_ring_cdc.ack_data"]
+reason = "request and completion words held stable from before their toggle changes until the other side has taken them"
