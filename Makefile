@@ -110,6 +110,7 @@ eco: $(ECO)/$(TOP).gds
 # is a stage with its own database and log; the base layout's supply wiring is the reference
 # that each round holds its own to.
 GRADE := $(BUILD)/eco1000
+ECO1 := $(BUILD)/eco1
 GRADE_ROUNDS := 1 2 3
 GRADE_LAST := $(lastword $(GRADE_ROUNDS))
 GRADE_COMMON := eco/grade.tcl eco/grade_round.tcl tools/hold_repair.tcl flow/eco.tcl scripts/eco_share.py $(PLACE_LOAD)
@@ -347,7 +348,6 @@ xcheck: $(CELL_MODELS)
 
 # Functional ECO 1 on the stepping: the RTL and bench changes are patches that apply to copies
 # under build/eco1, so that rtl/ and tb/ stay as released
-ECO1 := $(BUILD)/eco1
 ECO1_RTL := $(patsubst rtl/%,$(ECO1)/rtl/%,$(RTL))
 $(ECO1)/rtl/patched.txt: $(call stamps,$(RTL) eco/rtl.patch)
 	rm -rf $(ECO1)/rtl && mkdir -p $(ECO1)/rtl

@@ -51,7 +51,8 @@ foreach flop $eco1_flops {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
         error "eco1: $name is a $master"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    # the start's register names hold their brackets escaped, as read from the netlist
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [string map {[ \\[ ] \\]} $name]]
     set output [odb::dbNet_create $block "eco1_q[llength $new_flops]"]
     [$inst findITerm QN] connect $output
     dict set outputs $name $output
@@ -263,6 +264,30 @@ foreach flop $new_flops {
     [$flop findITerm SE] connect [nearest_copy $scan_enable $x $y]
 }
 
+# The count's 32 flops take scan_en through a buffer of their own, so that no copy of scan_en
+# gets all their loads
+set xs 0
+set ys 0
+foreach flop [lrange $new_flops 0 end-1] {
+    lassign [inst_center $flop] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+}
+set x [expr {$xs / ([llength $new_flops] - 1)}]
+set y [expr {$ys / ([llength $new_flops] - 1)}]
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] eco1_scan_enable]
+set enable_net [odb::dbNet_create $block eco1_scan_enable]
+[$enable_buffer findITerm A] connect [nearest_copy $scan_enable $x $y]
+[$enable_buffer findITerm Y] connect $enable_net
+$enable_buffer setLocation $x $y
+$enable_buffer setPlacementStatus PLACED
+lappend new_cells $enable_buffer
+foreach flop [lrange $new_flops 0 end-1] {
+    set iterm [$flop findITerm SE]
+    $iterm disconnect
+    $iterm connect $enable_net
+}
+
 # Splice the new flops into the chain of the start flop nearest to them, in front of it. The
 # event register and the count go to different chains, so that no chain grows by more than 32.
 proc chain_of {inst chains} {
@@ -365,6 +390,9 @@ set swaps [swap_end_cones $new_end_pins $eco1_setup_margin 6]
 set_dont_touch [get_cells $start_cells]
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
+# scan_en is a constant in mode func, so its new loads are repaired in mode shift
+grade_mode shift
+repair_design
 source tools/hold_repair.tcl
 grade_mode func
 grade_hold_repair $eco1_hold_margin

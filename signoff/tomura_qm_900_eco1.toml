@@ -12,8 +12,8 @@ start = "build/eco900/tomura_qm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Signal routing ends at M7, so these carry the power grid alone
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_config.starved_cells*", "u_enqueue.ptr_starved*"]
-reason = "a functional change on the stepping's routed layout adds cells on free sites, spares among them, and reroutes only the changed nets; no start cell moves or goes. The new count's 33 flops are the clock tree's only new sinks, each on an existing leaf next to it"
+except = ["u_config.starved_cells*", "u_enqueue.ptr_starved*", "spare_g*_dffhqnx1_*"]
+reason = "a functional change on the stepping's routed layout adds cells on free sites, spares among them, and reroutes only the changed nets; no start cell moves or goes. The new count's 33 flops are the clock tree's only new sinks, each on an existing ungated leaf next to it. The 80 spare flops wait for a metal-only fix with their clock pins tied low, off the tree, and the clock tree check counts them as added registers"
 
 [[goal]]
 figure = "period_clk_ns"
