@@ -354,8 +354,9 @@ kept first cell comes on ``drop_`` in the same cycle as its ``ptr_`` response,
 so the mirror side must not read the cell sooner than 5 cycles after the
 report either.
 
-The slice takes a descriptor and a request in every cycle, also when the
-buffer is nearly full and most queues are paused. The allocator keeps the
+The slice takes a descriptor in every cycle and a request in nearly every
+cycle (see the link write queue stall below), also when the buffer is nearly
+full and most queues are paused. The allocator keeps the
 free pointers spread over the four link banks as the buffer fills, so the
 last free cells never collect in one bank, whose single port would then
 serve every link read and write.
@@ -367,6 +368,38 @@ requests that were already taken may come up to 2 cycles late. They still
 come in order, and the cells are those that a clean read would have given.
 The queue update of a delayed request, and with it ``qstat_nonempty`` and the
 queue length, moves by the same delay.
+
+A link write queue fills when the appends write one bank in several cycles in
+a row while the dequeue's link reads go to that bank too, because a read takes
+the bank's port ahead of the queue's drain. In random traffic this is rare,
+but it occurs at every clock period, so do not expect a request to be taken
+in every cycle. Over 2,000 draws of the testbench's workload traffic at each
+period (run deq-rate), every low ``deq_ready`` cycle outside reset came from a
+write queue at six entries, and no stall lasted more than three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Draws whose 2,000-cycle window took fewer than 1,000 requests per 1,000 cycles
+     - ``deq_ready`` low per million cycles
+     - Requests missed per million window cycles
+     - Lowest window
+   * - 1,156 ps
+     - 30 of 2,000
+     - 5.8
+     - 10.5
+     - 998
+   * - 1,111 ps
+     - 24 of 2,000
+     - 4.9
+     - 9.2
+     - 998
+   * - 1,000 ps
+     - 43 of 2,000
+     - 8.3
+     - 15.8
+     - 998
 
 Queue status
 ~~~~~~~~~~~~
