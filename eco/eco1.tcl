@@ -504,6 +504,16 @@ foreach mode {func shift} {
     }
     puts [format "New paths (%s): setup %.1f ps, hold %.1f ps at their %d ends" $mode $worst_setup $worst_hold [llength $new_ends]]
 }
+foreach mode {func shift} {
+    grade_mode $mode
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set violators [regexp -all -line {VIOLATED} $text]
+    puts "Electrical ($mode): $violators slew, capacitance or fanout violators"
+    if {$violators > 0} {
+        puts $text
+        error "eco1: slew, capacitance or fanout limits broken in mode $mode"
+    }
+}
 grade_mode func
 report_checks -path_delay max -scenes SS -digits 1 -fields {cap slew fanout}
 report_checks -path_delay min -scenes FF -digits 1

@@ -32,26 +32,34 @@ proc driver_of {net} {
     return ""
 }
 
-# The nets that carry a net's value through buffers alone (hold buffers and delay cells left out),
-# each with its depth in the buffer tree
+# The nets that carry a net's value through buffers and inverter pairs (hold buffers and delay
+# cells left out), each with its depth in the tree
 proc buffered_copies {net {depth_limit 99}} {
     set found [list [list $net 0]]
     set seen [list $net]
-    set queue [list [list $net 0]]
+    set queue [list [list $net 0 0]]
     while {[llength $queue]} {
-        lassign [lindex $queue 0] current depth
+        lassign [lindex $queue 0] current depth parity
         set queue [lrange $queue 1 end]
         if {$depth >= $depth_limit} continue
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL" && $output ni $seen} {
-                lappend seen $output
-                lappend found [list $output [expr {$depth + 1}]]
-                lappend queue [list $output [expr {$depth + 1}]]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUFx} $master]} {
+                set next_parity $parity
+            } elseif {[regexp {^INVx} $master]} {
+                set next_parity [expr {1 - $parity}]
+            } else {
+                continue
             }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || $output in $seen} continue
+            lappend seen $output
+            if {$next_parity == 0} {
+                lappend found [list $output [expr {$depth + 1}]]
+            }
+            lappend queue [list $output [expr {$depth + 1}] $next_parity]
         }
     }
     return $found
