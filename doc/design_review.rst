@@ -414,3 +414,72 @@ the plan, the grade's configuration or the round scripts.
        wrong count, a missing section fail); the count run with the placed
        netlist's DEF as a wrong base, which fails; each round's report (7
        moved, 0.01% of 65,989); the grade's sign-off run (frozen, goals)
+
+A reading of the plan for Functional ECO 1 (``tomura_qm_900_eco1``, which
+adds register 0x021A) against the requirements, the interface specification,
+the RTL, the testbench and the sign-off notes found five cases. Each was fixed
+in the plan, and the table gives the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The testbench's ring run probes 0x021A among the addresses that must
+       answer with an address error. The patched RTL answers it with data, so
+       the released run fails on the ECO. The model's register map also ended
+       at 0x0219.
+     - high
+     - The bench patch (``eco/tb.patch``) moves that probe to 0x021B, the only
+       released check that moves. The model gains 0x021A for
+       ``tomura_qm_900_eco1``, and its released revisions still answer it with
+       an address error.
+     - run ``ring`` of the patched bench on the patched RTL, and the model's
+       cases for 0x021A in each revision
+   * - E2
+     - The scoreboard takes a first cell answered with ``ptr_discard`` = 1
+       and no report for a dropped packet. When an admitted packet's first
+       cell finds no pointer, it fails the run and expects an unreported drop
+       and a counter word 0 event that the slice does not make. The model
+       stopped on a missing pointer.
+     - high
+     - The interface specification (Admission) states the case. The bench
+       patch and the model take it for an admitted packet that found no
+       pointer and count each of its discarded cells toward 0x021A.
+     - the starved-pointer case of the patched bench (run ``exhaustion``),
+       and the model's cases for a starved first, middle and last cell
+   * - E3
+     - Copying the read data's whole cones into the routed database leaves
+       the released cones without loads. Taking those out fails the frozen
+       placement item of sign-off, which counts every removed start cell.
+     - high
+     - The change is patched in at the inputs of the read-data registers and
+       the released cones are kept, so no start cell is removed.
+     - the frozen placement item in the sign-off of ``tomura_qm_900_eco1``,
+       and the ECO stage's report (``runs/reports/eco1.txt``)
+   * - E4
+     - The read data's fan-in reaches the 64-way select over every queue's
+       settings and length, so whole cones come to about 1,400 to 2,000
+       cells. With about 660 spares that passes the 1,979 cells of 3% and
+       rewires the congested region around the admission loop.
+     - high
+     - The same patch at the registers' inputs takes about 250 cells for the
+       change. With about 660 spares that is about 1.4%.
+     - goal ``eco_cell_share`` in the sign-off of ``tomura_qm_900_eco1``, and
+       the ECO stage's report
+   * - E5
+     - Adding a few flops to each chain cannot hold when the new flops are
+       placed together, because the chains are stitched by region. Spreading
+       them over the chains sends scan nets across region 3.
+     - low
+     - The new flops join the ``clk`` chain of their own region or of one of
+       its two neighbours, never chain 8, which runs on ``ring_clk``. The
+       longest chain grows by 32 flops at most, and the integration notes
+       give the new lengths.
+     - ``make eco1-scan-check`` (a scan shift through every chain of the
+       ECO's netlist), and the integration notes

@@ -302,7 +302,10 @@ stored if a pointer has come free by then. The stored cells keep their own
 ``cell_first`` and ``cell_last``, so a packet that lost its first cell leaves
 its queue with no cell marked first. Counter word 1 is updated only by a
 stored last cell, so a packet whose last cell finds no pointer changes
-neither the marked packets nor the depth watermark.
+neither the marked packets nor the depth watermark. The slice starts a packet's
+peak on its first cell, so a packet whose first cell finds no pointer
+continues the peak that the slice kept from the packets before it, of any
+queue, and its watermark update may take that larger value.
 
 At the ``ptr_`` port a first cell answered this way looks like an unreported
 drop. You tell the two apart by the counters. The packet was admitted, so it
