@@ -6,6 +6,8 @@ of its own (drc/windowN.gds in the run's folder). A window's place is the grid c
 most of the small shapes (vias and short wires) of its GDS, since the cut keeps every shape near
 the window whole. Prints each run's windows and the union, and fails on a run folder without
 windows, on a window whose place can't be read, and on two windows of one run in one grid cell.
+With --layout, --cells and --nets it also finds the windows that hold one of the listed cells or a
+wire of one of the listed nets in the layout's DEF, and fails when a draw reached none of them.
 """
 import argparse
 import glob
@@ -54,9 +56,60 @@ def window_cell(path):
     fail(f"{path}: no small shape to place the window by")
 
 
+def windows_of_box(die, x0, y0, x1, y1):
+    """Grid cells that a box in um touches"""
+    pitch_x, pitch_y = die[0] / COLUMNS, die[1] / ROWS
+    first_column, last_column = int(max(0.0, x0) / pitch_x), int(min(die[0] - 1e-6, x1) / pitch_x)
+    first_row, last_row = int(max(0.0, y0) / pitch_y), int(min(die[1] - 1e-6, y1) / pitch_y)
+    return {row * COLUMNS + column for row in range(first_row, last_row + 1)
+            for column in range(first_column, last_column + 1)}
+
+
+def required_windows(def_path, cells, nets):
+    """Windows that hold a listed cell's origin or a routed wire or via of a listed net"""
+    text = open(def_path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not units or not area:
+        fail(f"{def_path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    die = (int(area.group(3)) / scale, int(area.group(4)) / scale)
+    found = set()
+    placed = set()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components.group(1), re.M):
+        if name in cells:
+            x, y = int(x) / scale, int(y) / scale
+            found |= windows_of_box(die, x, y, x + 0.5, y + 0.27)
+            placed.add(name)
+    if placed != cells:
+        fail(f"{def_path}: {len(cells - placed)} listed cells not placed, such as {sorted(cells - placed)[:3]}")
+    routed = set()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for statement in section.split(";"):
+        match = re.match(r"\s*- (\S+)", statement)
+        if not match or match.group(1) not in nets:
+            continue
+        routed.add(match.group(1))
+        for piece in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", piece):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x) / scale, last[1] if y == "*" else int(y) / scale))
+            for start, end in zip(points, points[1:] or points):
+                found |= windows_of_box(die, min(start[0], end[0]), min(start[1], end[1]),
+                                        max(start[0], end[0]), max(start[1], end[1]))
+    if routed != nets:
+        fail(f"{def_path}: {len(nets - routed)} listed nets not in the layout, such as {sorted(nets - routed)[:3]}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="+", help="NAME=FOLDER of a sign-off run that ran drc")
+    parser.add_argument("--layout", help="DEF of the layout whose changed windows must be reached")
+    parser.add_argument("--cells", help="CSV whose rows with change 'added' name the new cells")
+    parser.add_argument("--nets", help="file with one rerouted net a line")
     options = parser.parse_args()
     union = set()
     for run in options.runs:
@@ -72,6 +125,20 @@ def main():
         union |= set(cells)
         print(f"{name}: {len(cells)} windows, {new} not reached by the draws listed before it")
     print(f"Together: {len(union)} of {COLUMNS * ROWS} windows reached, {COLUMNS * ROWS - len(union)} never checked")
+    if options.layout:
+        if not (options.cells and options.nets):
+            fail("--layout needs --cells and --nets")
+        cells = {line.split(",")[0] for line in open(options.cells).read().splitlines()[1:] if ",added," in line}
+        nets = {line.strip() for line in open(options.nets) if line.strip()}
+        if not cells or not nets:
+            fail("no new cells or no rerouted nets listed")
+        required = required_windows(options.layout, cells, nets)
+        missed = sorted(required - union)
+        print(f"Changed windows: {len(required)} hold one of {len(cells)} new cells or a wire of one of {len(nets)} "
+              f"rerouted nets; {len(required) - len(missed)} reached, {len(missed)} not reached")
+        if missed:
+            print("Not reached (row, column): " + " ".join(f"({w // COLUMNS},{w % COLUMNS})" for w in missed))
+            fail(f"{len(missed)} changed windows were reached by no draw")
 
 
 if __name__ == "__main__":

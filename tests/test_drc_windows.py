@@ -52,3 +52,37 @@ def test_run_without_windows_fails(tmp_path):
     result = run(f"a={tmp_path / 'a'}")
     assert result.returncode == 1
     assert "no windows" in result.stdout
+
+
+def changed_layout(tmp_path):
+    """A DEF with a new cell at (5, 5) um and a rerouted net from (180, 90) to (185, 90) um, and their lists"""
+    (tmp_path / "eco.def").write_text(
+        "VERSION 5.8 ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 315954 186300 ) ;\n"
+        "COMPONENTS 2 ;\n- eco1_g0 NAND2x1_ASAP7_75t_R + PLACED ( 5000 5000 ) N ;\n"
+        "- old INVx1_ASAP7_75t_R + PLACED ( 300000 180000 ) N ;\nEND COMPONENTS\n"
+        "NETS 2 ;\n- eco1_n1 ( eco1_g0 Y ) ( old A ) + USE SIGNAL\n  + ROUTED M2 ( 180000 90000 ) ( 185000 * )\n"
+        "  NEW M2 ( 185000 90000 ) VIA23 ;\n- other ( old Y ) + USE SIGNAL\n  + ROUTED M2 ( 300000 180000 ) ( 310000 * ) ;\n"
+        "END NETS\nEND DESIGN\n")
+    (tmp_path / "changes.csv").write_text("instance,change,before,after\neco1_g0,added,,NAND2x1_ASAP7_75t_R\n"
+                                          "old,rewired,INVx1_ASAP7_75t_R,INVx1_ASAP7_75t_R\n")
+    (tmp_path / "nets.txt").write_text("eco1_n1\n")
+    return ["--layout", str(tmp_path / "eco.def"), "--cells", str(tmp_path / "changes.csv"),
+            "--nets", str(tmp_path / "nets.txt")]
+
+
+def test_changed_windows_reached(tmp_path):
+    (tmp_path / "a" / "drc").mkdir(parents=True)
+    window(tmp_path / "a" / "drc" / "window0.gds", 5, 5)
+    window(tmp_path / "a" / "drc" / "window1.gds", 182.6, 93.1)
+    result = run(f"a={tmp_path / 'a'}", *changed_layout(tmp_path))
+    assert result.returncode == 0, result.stdout
+    assert "Changed windows: 2 hold one of 1 new cells or a wire of one of 1 rerouted nets; 2 reached, 0 not reached" in result.stdout
+
+
+def test_changed_window_missed_fails(tmp_path):
+    (tmp_path / "a" / "drc").mkdir(parents=True)
+    window(tmp_path / "a" / "drc" / "window0.gds", 182.6, 93.1)
+    result = run(f"a={tmp_path / 'a'}", *changed_layout(tmp_path))
+    assert result.returncode == 1
+    assert "Not reached (row, column): (0,0)" in result.stdout
+    assert "1 changed windows were reached by no draw" in result.stdout
