@@ -307,7 +307,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_eco_share.py tests/test_grade_report.py tests/test_drc_windows.py tests/test_liberty_ports.py tests/test_eco1_report.py
 
 # The test command of continuous integration
-ci: function ci-flow report targets scan-check xcheck model-test
+ci: function eco1-bench ci-flow report targets scan-check xcheck model-test
 
 # Cell counts at 64 and 48 queues
 sizing: $(call stamps,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc))
@@ -375,10 +375,13 @@ $(ECO1_TB): $(ECO1)/tb/patched.txt ;
 eco1-tb: $(ECO1)/tb/patched.txt
 .PHONY: eco1-tb
 
-# Bench, coverage and mutants of the patched RTL with the patched bench
+# Bench, coverage and mutants of the patched RTL with the patched bench; continuous integration
+# runs the bench alone
 eco1-function: $(ECO1)/rtl/patched.txt $(ECO1)/tb/patched.txt
 	signoff run signoff/$(TOP)_900_eco1.toml --only design,bench,coverage,mutants --out $(BUILD)/ci/function_eco1
-.PHONY: eco1-function
+eco1-bench: $(ECO1)/rtl/patched.txt $(ECO1)/tb/patched.txt
+	signoff run signoff/$(TOP)_900_eco1.toml --only design,bench --out $(BUILD)/ci/bench_eco1
+.PHONY: eco1-function eco1-bench
 
 # The patch netlist: the new registers' cones and the read-data select, from both synthesized netlists
 $(ECO1)/patch.tcl: $(call stamps,scripts/eco1_patch.py $(ECO1_SYNTH) $(SYNTH_NETLIST))

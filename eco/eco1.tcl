@@ -275,7 +275,7 @@ foreach flop [lrange $new_flops 0 end-1] {
 }
 set x [expr {$xs / ([llength $new_flops] - 1)}]
 set y [expr {$ys / ([llength $new_flops] - 1)}]
-set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] eco1_scan_enable]
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] eco1_scan_enable_buffer]
 set enable_net [odb::dbNet_create $block eco1_scan_enable]
 [$enable_buffer findITerm A] connect [nearest_copy $scan_enable $x $y]
 [$enable_buffer findITerm Y] connect $enable_net
