@@ -439,8 +439,8 @@ in the plan, and the table gives the check that covers it.
        released check that moves. The model gains 0x021A for
        ``tomura_qm_900_eco1``, and its released revisions still answer it with
        an address error.
-     - run ``ring`` of the patched bench on the patched RTL, and the model's
-       cases for 0x021A in each revision
+     - run ``ring`` of the patched bench on the patched RTL (run
+       eco1-signoff), and the model's cases for 0x021A in each revision
    * - E2
      - The scoreboard takes a first cell answered with ``ptr_discard`` = 1
        and no report for a dropped packet. When an admitted packet's first
@@ -451,8 +451,9 @@ in the plan, and the table gives the check that covers it.
      - The interface specification (Admission) states the case. The bench
        patch and the model take it for an admitted packet that found no
        pointer and count each of its discarded cells toward 0x021A.
-     - the starved-pointer case of the patched bench (run ``exhaustion``),
-       and the model's cases for a starved first, middle and last cell
+     - the starved-pointer case of the patched bench (run ``exhaustion``, in
+       run eco1-signoff), and the model's cases for a starved first, middle
+       and last cell
    * - E3
      - Copying the read data's whole cones into the routed database leaves
        the released cones without loads. Taking those out fails the frozen
@@ -460,8 +461,9 @@ in the plan, and the table gives the check that covers it.
      - high
      - The change is patched in at the inputs of the read-data registers and
        the released cones are kept, so no start cell is removed.
-     - the frozen placement item in the sign-off of ``tomura_qm_900_eco1``,
-       and the ECO stage's report (``runs/reports/eco1.txt``)
+     - the frozen placement item in the sign-off of ``tomura_qm_900_eco1``
+       (run eco1-signoff), and the ECO stage's report
+       (``runs/reports/eco1.txt``, run eco1-1)
    * - E4
      - The read data's fan-in reaches the 64-way select over every queue's
        settings and length, so whole cones come to about 1,400 to 2,000
@@ -470,8 +472,8 @@ in the plan, and the table gives the check that covers it.
      - high
      - The same patch at the registers' inputs takes about 250 cells for the
        change. With about 660 spares that is about 1.4%.
-     - goal ``eco_cell_share`` in the sign-off of ``tomura_qm_900_eco1``, and
-       the ECO stage's report
+     - goal ``eco_cell_share`` in the sign-off of ``tomura_qm_900_eco1`` (run
+       eco1-signoff), and the ECO stage's report (run eco1-1)
    * - E5
      - Adding a few flops to each chain cannot hold when the new flops are
        placed together, because the chains are stitched by region. Spreading
@@ -482,4 +484,4 @@ in the plan, and the table gives the check that covers it.
        longest chain grows by 32 flops at most, and the integration notes
        give the new lengths.
      - ``make eco1-scan-check`` (a scan shift through every chain of the
-       ECO's netlist), and the integration notes
+       ECO's netlist, run eco1-1), and the integration notes

@@ -5,12 +5,14 @@ Tomura-QM is one of the 32 admission and queue manager slices of the traffic
 manager. It lies with its south edge against the buffer block, which holds
 the cell data, and it talks to the buffer block, the egress, the mirror side
 and the scheduler over that edge alone. A configuration ring joins the slices
-to the controller. The block comes in two revisions with one outline and pin
+to the controller. The block comes in revisions with one outline and pin
 placement. The base revision runs ``clk`` at 865 MHz (1,156 ps). The stepping
 runs it at 900 MHz (1,111 ps) and is a timing ECO on the routed base
 database. Both were signed off for release 1.0 in run release-1, and the
-figures below come from that run unless another is named. These notes
-give what you need to place either revision in the chip and connect it. The
+figures below come from that run unless another is named. The 1 GHz grade is
+open, and the stepping with functional ECO 1 adds register 0x021A and spare
+cells (see its section below). These notes give what you need to place a
+revision in the chip and connect it. The
 port behaviour is specified in the Tomura-QM interface, and the outline, pins
 and budgets are derived in the Tomura-QM plan.
 
@@ -272,6 +274,58 @@ so the tester must hold ``rst_n`` and ``ring_rst_n`` at 1 from before the
 first shift until after the last capture. The sign-off constraints of mode
 ``shift`` hold both pins at 1 by case analysis. After the test, set
 ``scan_mode`` to 0 and reset both domains before functional traffic starts.
+
+The stepping with functional ECO 1
+----------------------------------
+
+Revision ``tomura_qm_900_eco1`` is the stepping after a functional ECO on its
+routed database. It keeps the stepping's outline, pins, pin order, port
+budgets, clock tree and grid, and runs ``clk`` at 900 MHz (1,111 ps). Plan it
+exactly as the stepping, with the differences below. Its figures come from run
+eco1-signoff and the ECO stage (run eco1-1).
+
+Register 0x021A is new. It counts the cells of admitted packets that were
+discarded because no free pointer was left (read-only, 32 bits, saturating,
+cleared by the core reset). Software can tell such a cell from one of a
+dropped packet by it (see the interface document, Admission). The released
+revisions answer a read of 0x021A with an address error.
+
+Port timing is the stepping's. The change adds no port and touches no port
+register's path, and the Liberty arcs of the revision's views
+(``views/eco1``) differ from the stepping's by at most 2.0 ps (the clock to
+``enq_ready`` at FF, 415.5 against 417.5 ps), from the rerouted wires near the
+port registers.
+
+Scan keeps its nine chains. The count's 32 flops join chain 7 and the event
+register chain 4, beside the flops nearest them. Chain 0 holds 1,484 flops,
+chains 1 to 3, 5 and 6 hold 1,485, chain 4 holds 1,486, chain 7 holds 1,517
+and chain 8 547, so one load takes 1,517 shift cycles (15.17 us at 100 MHz)
+against the stepping's 1,485. The spare flops are in no chain.
+
+The revision carries 80 groups of spare cells for a later metal-only fix,
+spread on a grid of 19.98 by 14.85 um over the standard-cell area: a two-input
+NAND and NOR, two inverters, an AOI22, an OAI22, an AO22 (the kit has no
+multiplexer cell, so the AO22 with an inverter serves as a 2:1 mux) and a
+plain flop, with all inputs tied to the group's tie-low cell.
+``views/eco1/spare_cells.csv`` lists every spare with its cell and place.
+To use one, cut its input pins from the tie net and wire them and its output
+in metal to the logic nearby; a spare flop needs its clock pin moved onto the
+nearest leaf of the ``clk`` tree, which also makes it a sink of that tree, and
+it stays out of the scan chains unless the fix stitches it in.
+
+Power and drop at TT with the workload, run eco1-signoff. The memories'
+share is read from the sign-off's power per instance, which is the same as
+the stepping's to 0.01 mW, and is an estimate like the others. The change
+adds 0.05 mW, and the spares, whose inputs are tied, draw only leakage.
+
+================================  ===============  ===============
+Figure                            Stepping         ECO 1
+================================  ===============  ===============
+Power at the workload, TT         79.2 mW          79.2 mW
+of it in the memories (estimate)  65.9 mW          as the stepping
+Static IR drop in the block       2.30% (16.1 mV)  2.30% (16.1 mV)
+Left to the chip of the 3%        0.70% (4.9 mV)   0.70% (4.9 mV)
+================================  ===============  ===============
 
 Figures that are estimates
 --------------------------

@@ -52,3 +52,21 @@ tomura_qm_900,setup_slack_ns,0.018831
 tomura_qm_900,synth_cells,55709
 tomura_qm_900,timed_endpoints,65313
 tomura_qm_900,wire_length_um,735735
+tomura_qm_900_eco1,bench_cell_latency_cycles,6
+tomura_qm_900_eco1,bench_deq_cells_per_kcycle,1000
+tomura_qm_900_eco1,bench_enq_cells_per_kcycle,1000
+tomura_qm_900_eco1,bench_ptr_latency_cycles,5
+tomura_qm_900_eco1,cell_area_um2,10202.4
+tomura_qm_900_eco1,core_area_um2,56711.2
+tomura_qm_900_eco1,die_area_um2,58862.2
+tomura_qm_900_eco1,eco_cell_share,0.0145601
+tomura_qm_900_eco1,excepted_endpoints,1612
+tomura_qm_900_eco1,exceptions,13
+tomura_qm_900_eco1,hold_slack_ns,0.008028
+tomura_qm_900_eco1,max_delays_ns,13.333
+tomura_qm_900_eco1,period_ns,1.111
+tomura_qm_900_eco1,power_mw,79.2347
+tomura_qm_900_eco1,setup_slack_ns,0.018788
+tomura_qm_900_eco1,synth_cells,55830
+tomura_qm_900_eco1,timed_endpoints,65478
+tomura_qm_900_eco1,wire_length_um,740921

@@ -156,6 +156,22 @@ Runs
      - unchanged
      - 0 router, 0 deck
      - 10,089 and 10,090
+   * - eco1-1
+     - functional ECO stage on the stepping: 33 flops, 222 gates, 80 spare groups, 731 nets rerouted
+     - 5.9 (flow)
+     - 0 (flow)
+     - 8.7 (func), 8.7 (shift), flow
+     - unchanged
+     - 0 router
+     - 10,202
+   * - eco1-signoff
+     - whole sign-off of ``tomura_qm_900_eco1`` at 1,111 ps (SIGNOFF PASS)
+     - 18.8
+     - 0
+     - 8.0 (func), 8.0 (shift)
+     - unchanged
+     - 0 router, 0 deck
+     - 10,202
 
 For placement runs, slack is at the slow corner with ideal clocks and wires
 estimated from the placement, at 1,156 ps, and hold is at the slow corner
