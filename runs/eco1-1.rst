@@ -109,6 +109,17 @@ synthesized netlist, ``make eco1-scan-check`` shifts a pattern through all
 nine chains, and ``make eco1-targets`` reads 3.2% SLVT (bar 28%) and a layout
 utilization of 54.3%.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+A clean checkout with an empty ``build/`` ran ``make finish eco grade eco1``:
+the first three at commit 953a4bf, and ``eco1`` after the checkout was brought
+to commit 251c01f, where no input of the first three had changed. It wrote
+the base revision's, the stepping's and the grade's DEFs equal to the
+released ones byte for byte, and the ECO's DEF and netlist equal to this
+run's (SHA-256 ``804c54824db31d6d...`` and
+``eb8e729bf7a1e631...``), the patched RTL's synthesis included.
+
 Not run here
 ------------
 
