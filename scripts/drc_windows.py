@@ -19,8 +19,9 @@ import klayout.db as db
 
 COLUMNS, ROWS = 32, 19
 SMALL_UM = 1.0
-# Layers of the platform's GDS map, vias first: V3, V4, V2, V5, V1, M3, M2, M1
-PREFERRED = [35, 45, 30, 55, 21, 25, 20, 19]
+# Layers of the platform's GDS map: V4, V5, V3, V2, V1, M3, M2, M1. Cells near a
+# window come whole with their lower layers, so the upper vias mark the window best.
+PREFERRED = [45, 55, 35, 30, 21, 25, 20, 19]
 
 
 def fail(message):
