@@ -1,5 +1,5 @@
-drc-draws: further DRC draws of the three revisions
-===================================================
+drc-draws: further DRC draws of the revisions
+=============================================
 
 Sign-off's DRC deck checks a draw of 122 of the die's 608 windows in a run
 (32 by 19 windows of about 9.9 by 9.8 um), and its note says that ``--seed``
@@ -69,3 +69,53 @@ under their middle (the memories are black boxes to the deck, taken as their
 LEF pins), and most of the other 147 lie in the sparse south-west and
 south-east corners and in the channels beside the memories, where there are
 few wires.
+
+Counted again after commit "DRC window count: place a window by its V4 and
+V5 vias first", which places a window by its upper vias before its V3 vias,
+the same seven draws read 280 windows reached and 328 never checked (the
+counts above came from the earlier rule).
+
+The ECO revision
+----------------
+
+``tomura_qm_900_eco1`` (the layout of run eco1-1) had the whole run's draw in
+run eco1-signoff and six seeded draws, 7 to 12, each a ``drc`` run of its own
+with ``-j 4``, three at a time, on the same layout. Each passed with 0
+markers, and counted 73,331 to 78,674 markers in the rules that stock blocks
+break too, which sign-off does not judge. A draw ran 37 to 45 minutes.
+
+``scripts/drc_windows.py`` with ``--layout build/eco1/tomura_qm.def --cells
+build/eco1/layout/changes.csv --nets build/eco1/layout/rerouted.txt`` finds
+the windows that hold a new cell or spare (975) or a wire or via of a rerouted
+net (731), and counts which draws reached them::
+
+    eco1-signoff: 122 windows, 122 not reached by the draws listed before it
+    eco1-seed7: 122 windows, 62 not reached by the draws listed before it
+    eco1-seed8: 122 windows, 35 not reached by the draws listed before it
+    eco1-seed9: 122 windows, 29 not reached by the draws listed before it
+    eco1-seed10: 122 windows, 24 not reached by the draws listed before it
+    eco1-seed11: 122 windows, 11 not reached by the draws listed before it
+    eco1-seed12: 122 windows, 9 not reached by the draws listed before it
+    Together: 292 of 608 windows reached, 316 never checked
+    Changed windows: 262 hold one of 975 new cells or a wire of one of 731 rerouted nets; 174 reached, 88 not reached
+
+The script ends in ``FAIL``, as it must while a changed window is unchecked.
+The 88 windows that no draw reached are::
+
+    Not reached (row, column): (0,1) (0,5) (0,7) (0,9) (0,26) (0,29) (1,5)
+    (2,1) (2,3) (2,7) (2,9) (2,14) (2,15) (2,22) (2,24) (2,25) (2,26) (2,29)
+    (3,1) (3,5) (3,7) (3,9) (3,13) (3,14) (3,15) (3,29) (4,1) (4,3) (4,7)
+    (4,14) (4,15) (4,29) (5,1) (5,3) (5,13) (5,15) (5,29) (6,1) (6,14)
+    (7,15) (7,16) (7,29) (8,14) (8,29) (10,3) (10,8) (10,9) (10,10) (10,11)
+    (10,12) (10,13) (10,14) (10,15) (11,3) (11,7) (11,14) (11,15) (11,16)
+    (12,14) (12,21) (13,14) (13,15) (13,22) (13,23) (13,24) (13,25) (14,9)
+    (14,10) (14,11) (14,12) (14,15) (14,22) (14,23) (14,24) (14,25) (14,26)
+    (15,12) (15,22) (16,14) (16,16) (16,23) (16,26) (17,14) (17,22) (17,24)
+    (17,26) (18,22) (18,24)
+
+Most lie where the draw, which favours windows with more wires, seldom goes:
+the sparse south-west (rows 0 to 8, columns 1 to 9, where spare groups stand
+in the open area) and the channels beside the memories (columns 14 to 16 and
+22 to 26), along which the rerouted scan-enable, reset and clock-leaf nets
+run. Seeds 11 and 12 each added about ten windows, so further draws would
+reach the rest slowly; they have not been run.
