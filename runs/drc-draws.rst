@@ -79,10 +79,13 @@ The ECO revision
 ----------------
 
 ``tomura_qm_900_eco1`` (the layout of run eco1-1) had the whole run's draw in
-run eco1-signoff and six seeded draws, 7 to 12, each a ``drc`` run of its own
-with ``-j 4``, three at a time, on the same layout. Each passed with 0
-markers, and counted 73,331 to 78,674 markers in the rules that stock blocks
-break too, which sign-off does not judge. A draw ran 37 to 45 minutes.
+run eco1-signoff and seven seeded draws, 7 to 13, each a ``drc`` run of its
+own with ``-j 4`` on the same layout (7 to 12 three at a time, 13 beside a
+sign-off run). Each passed with 0 markers, and counted 73,331 to
+78,674 markers in the rules that stock blocks break too, which sign-off does
+not judge (seed 13: 77,656 in 16 rules). A draw ran 37 to 45 minutes (seed
+13: 2,613 s). Seed 14 was started and stopped after seven minutes, to free
+the cores for the sign-off run; it is not counted.
 
 ``scripts/drc_windows.py`` with ``--layout build/eco1/tomura_qm.def --cells
 build/eco1/layout/changes.csv --nets build/eco1/layout/rerouted.txt`` finds
@@ -96,26 +99,29 @@ net (731), and counts which draws reached them::
     eco1-seed10: 122 windows, 24 not reached by the draws listed before it
     eco1-seed11: 122 windows, 11 not reached by the draws listed before it
     eco1-seed12: 122 windows, 9 not reached by the draws listed before it
-    Together: 292 of 608 windows reached, 316 never checked
-    Changed windows: 262 hold one of 975 new cells or a wire of one of 731 rerouted nets; 174 reached, 88 not reached
+    eco1-seed13: 122 windows, 14 not reached by the draws listed before it
+    Together: 306 of 608 windows reached, 302 never checked
+    Changed windows: 262 hold one of 975 new cells or a wire of one of 731 rerouted nets; 178 reached, 84 not reached
 
-The script ends in ``FAIL``, as it must while a changed window is unchecked.
-The 88 windows that no draw reached are::
+Up to seed 12 the count was 292 windows reached and 174 of the 262 changed
+windows; seed 13 added four changed windows. The script ends in ``FAIL``, as
+it must while a changed window is unchecked. The 84 windows that no draw
+reached are::
 
-    Not reached (row, column): (0,1) (0,5) (0,7) (0,9) (0,26) (0,29) (1,5)
-    (2,1) (2,3) (2,7) (2,9) (2,14) (2,15) (2,22) (2,24) (2,25) (2,26) (2,29)
-    (3,1) (3,5) (3,7) (3,9) (3,13) (3,14) (3,15) (3,29) (4,1) (4,3) (4,7)
-    (4,14) (4,15) (4,29) (5,1) (5,3) (5,13) (5,15) (5,29) (6,1) (6,14)
-    (7,15) (7,16) (7,29) (8,14) (8,29) (10,3) (10,8) (10,9) (10,10) (10,11)
-    (10,12) (10,13) (10,14) (10,15) (11,3) (11,7) (11,14) (11,15) (11,16)
-    (12,14) (12,21) (13,14) (13,15) (13,22) (13,23) (13,24) (13,25) (14,9)
-    (14,10) (14,11) (14,12) (14,15) (14,22) (14,23) (14,24) (14,25) (14,26)
-    (15,12) (15,22) (16,14) (16,16) (16,23) (16,26) (17,14) (17,22) (17,24)
-    (17,26) (18,22) (18,24)
+    Not reached (row, column): (0,1) (0,5) (0,9) (0,29) (1,5) (2,1) (2,7)
+    (2,9) (2,14) (2,15) (2,22) (2,24) (2,25) (2,26) (2,29) (3,1) (3,5) (3,7)
+    (3,9) (3,13) (3,14) (3,15) (3,29) (4,1) (4,3) (4,7) (4,14) (4,15) (4,29)
+    (5,1) (5,3) (5,13) (5,15) (5,29) (6,1) (6,14) (7,15) (7,16) (7,29) (8,14)
+    (8,29) (10,3) (10,8) (10,9) (10,10) (10,11) (10,12) (10,13) (10,14)
+    (10,15) (11,3) (11,7) (11,14) (11,15) (11,16) (12,14) (12,21) (13,14)
+    (13,15) (13,22) (13,23) (13,24) (13,25) (14,9) (14,10) (14,11) (14,12)
+    (14,15) (14,22) (14,23) (14,24) (14,25) (14,26) (15,12) (15,22) (16,14)
+    (16,23) (16,26) (17,14) (17,22) (17,24) (17,26) (18,22) (18,24)
 
 Most lie where the draw, which favours windows with more wires, seldom goes:
 the sparse south-west (rows 0 to 8, columns 1 to 9, where spare groups stand
 in the open area) and the channels beside the memories (columns 14 to 16 and
 22 to 26), along which the rerouted scan-enable, reset and clock-leaf nets
-run. Seeds 11 and 12 each added about ten windows, so further draws would
-reach the rest slowly; they have not been run.
+run. Seeds 11 to 13 added 11, 9 and 14 windows (seed 13 four changed ones),
+so at that pace the other 84 would need some twenty more draws of about 40
+minutes each; they have not been run, and the 84 windows stay unchecked.
