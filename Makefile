@@ -241,7 +241,7 @@ signoff-1000: $(GRADE)/$(TOP).gds
 	$(MAKE) grade-equiv grade-targets grade-report clock-report-1000 views-1000
 	signoff run signoff/$(TOP)_1000.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_1000
 
-signoff-eco1: $(ECO1)/$(TOP).gds
+signoff-eco1: $(ECO1)/$(TOP).gds $(ECO1)/rtl/patched.txt $(ECO1)/tb/patched.txt
 	$(MAKE) eco1-equiv eco1-targets eco1-scan-check eco1-report views-eco1
 	signoff run signoff/$(TOP)_900_eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900_eco1
 
