@@ -8,6 +8,10 @@ the window whole. Prints each run's windows and the union, and fails on a run fo
 windows, on a window whose place can't be read, and on two windows of one run in one grid cell.
 With --layout, --cells and --nets it also finds the windows that hold one of the listed cells or a
 wire of one of the listed nets in the layout's DEF, and fails when a draw reached none of them.
+With --not-reached-before, a file that lists (row,column) the changed windows that earlier draws
+left unchecked (their own count's "Not reached" line, when their folders are no longer at hand),
+every other changed window counts as reached by those draws; the script fails on a file without
+such a list, on a line it can't read, and on a listed window that the layout didn't change.
 """
 import argparse
 import glob
@@ -105,12 +109,35 @@ def required_windows(def_path, cells, nets):
     return found
 
 
+def earlier_missed(path):
+    """Windows in a list of (row,column) pairs, one or more a line"""
+    found = set()
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        text = re.sub(r"^Not reached \(row, column\):", "", text)
+        pairs = re.findall(r"\((\d+),(\d+)\)", text)
+        if not pairs or re.sub(r"\(\d+,\d+\)", "", text).strip():
+            fail(f"{path}:{number}: can't read the line {text[:60]!r}")
+        for row, column in pairs:
+            row, column = int(row), int(column)
+            if not (0 <= row < ROWS and 0 <= column < COLUMNS):
+                fail(f"{path}:{number}: window ({row},{column}) lies off the die")
+            found.add(row * COLUMNS + column)
+    if not found:
+        fail(f"{path}: lists no window")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="+", help="NAME=FOLDER of a sign-off run that ran drc")
     parser.add_argument("--layout", help="DEF of the layout whose changed windows must be reached")
     parser.add_argument("--cells", help="CSV whose rows with change 'added' name the new cells")
     parser.add_argument("--nets", help="file with one rerouted net a line")
+    parser.add_argument("--not-reached-before", help="file listing, as (row,column), the changed windows "
+                        "that earlier draws reached none of; '#' starts a comment line")
     options = parser.parse_args()
     union = set()
     for run in options.runs:
@@ -134,7 +161,16 @@ def main():
         if not cells or not nets:
             fail("no new cells or no rerouted nets listed")
         required = required_windows(options.layout, cells, nets)
-        missed = sorted(required - union)
+        earlier = set()
+        if options.not_reached_before:
+            before = earlier_missed(options.not_reached_before)
+            if before - required:
+                fail(f"{options.not_reached_before}: {len(before - required)} listed windows hold no change, "
+                     f"such as {sorted(before - required)[0]}")
+            earlier = required - before
+            print(f"Earlier draws ({options.not_reached_before}): {len(earlier)} of the changed windows reached, "
+                  f"{len(before)} not reached")
+        missed = sorted(required - union - earlier)
         print(f"Changed windows: {len(required)} hold one of {len(cells)} new cells or a wire of one of {len(nets)} "
               f"rerouted nets; {len(required) - len(missed)} reached, {len(missed)} not reached")
         if missed:

@@ -86,3 +86,28 @@ def test_changed_window_missed_fails(tmp_path):
     assert result.returncode == 1
     assert "Not reached (row, column): (0,0)" in result.stdout
     assert "1 changed windows were reached by no draw" in result.stdout
+
+
+def test_earlier_draws_list_counts(tmp_path):
+    (tmp_path / "a" / "drc").mkdir(parents=True)
+    window(tmp_path / "a" / "drc" / "window0.gds", 182.6, 93.1)
+    (tmp_path / "before.txt").write_text("# earlier draws\nNot reached (row, column): (0,0) (9,18)\n")
+    result = run(f"a={tmp_path / 'a'}", *changed_layout(tmp_path), "--not-reached-before", str(tmp_path / "before.txt"))
+    assert result.returncode == 1
+    assert "Earlier draws" in result.stdout and "0 of the changed windows reached, 2 not reached" in result.stdout
+    assert "Not reached (row, column): (0,0)" in result.stdout
+    (tmp_path / "before.txt").write_text("(9,18)\n")
+    result = run(f"a={tmp_path / 'a'}", *changed_layout(tmp_path), "--not-reached-before", str(tmp_path / "before.txt"))
+    assert result.returncode == 0, result.stdout
+    assert "2 reached, 0 not reached" in result.stdout
+
+
+def test_earlier_draws_bad_list_fails(tmp_path):
+    (tmp_path / "a" / "drc").mkdir(parents=True)
+    window(tmp_path / "a" / "drc" / "window0.gds", 182.6, 93.1)
+    for text, message in (("(0,0) and more\n", "can't read the line"), ("# nothing\n", "lists no window"),
+                          ("(3,3)\n", "listed windows hold no change"), ("(40,2)\n", "lies off the die")):
+        (tmp_path / "before.txt").write_text(text)
+        result = run(f"a={tmp_path / 'a'}", *changed_layout(tmp_path), "--not-reached-before", str(tmp_path / "before.txt"))
+        assert result.returncode == 1, text
+        assert message in result.stdout, (text, result.stdout)
