@@ -84,8 +84,9 @@ own with ``-j 4`` on the same layout (7 to 12 three at a time, 13 beside a
 sign-off run). Each passed with 0 markers, and counted 73,331 to
 78,674 markers in the rules that stock blocks break too, which sign-off does
 not judge (seed 13: 77,656 in 16 rules). A draw ran 37 to 45 minutes (seed
-13: 2,613 s). Seed 14 was started and stopped after seven minutes, to free
-the cores for the sign-off run; it is not counted.
+13: 2,613 s). A first start of seed 14 was stopped after seven minutes, to
+free the cores for a sign-off run, and is not counted; seed 14 ran in full
+later (below).
 
 ``scripts/drc_windows.py`` with ``--layout build/eco1/tomura_qm.def --cells
 build/eco1/layout/changes.csv --nets build/eco1/layout/rerouted.txt`` finds
@@ -122,6 +123,53 @@ Most lie where the draw, which favours windows with more wires, seldom goes:
 the sparse south-west (rows 0 to 8, columns 1 to 9, where spare groups stand
 in the open area) and the channels beside the memories (columns 14 to 16 and
 22 to 26), along which the rerouted scan-enable, reset and clock-leaf nets
-run. Seeds 11 to 13 added 11, 9 and 14 windows (seed 13 four changed ones),
-so at that pace the other 84 would need some twenty more draws of about 40
-minutes each; they have not been run, and the 84 windows stay unchecked.
+run.
+
+Seeds 14 to 18
+~~~~~~~~~~~~~~
+
+Five more draws, seeds 14 to 18, ran on the same layout rebuilt from a
+clean tree (its DEF equal to that of run eco1-1 byte for byte, SHA-256
+``804c54824db31d6d...``, which each run's ``report.json`` names as its input),
+each a ``drc`` run of its own with ``-j 4``, one or two at a time beside the
+release run release-1.2. Each passed with 0 markers (stock-rule markers, not
+judged: 75,248, 75,202, 73,342, 73,624 and 76,506 in 15 rules) and ran 2,624
+to 3,665 s.
+
+The folders of the whole run and of seeds 7 to 13 were no longer at hand, so
+the count starts from the 84 windows listed above, kept in
+``runs/reports/drc-eco1-not-reached-seed13.txt`` and read back by the
+script's ``--not-reached-before`` option (a changed window outside that list
+counts as reached by the earlier draws)::
+
+    python3 scripts/drc_windows.py eco1-seed14=build/drc/eco1-seed14 ... \
+        eco1-seed18=build/drc/eco1-seed18 --layout build/eco1/tomura_qm.def \
+        --cells build/eco1/layout/changes.csv --nets build/eco1/layout/rerouted.txt \
+        --not-reached-before runs/reports/drc-eco1-not-reached-seed13.txt
+
+    eco1-seed14: 122 windows, 122 not reached by the draws listed before it
+    eco1-seed15: 122 windows, 62 not reached by the draws listed before it
+    eco1-seed16: 122 windows, 36 not reached by the draws listed before it
+    eco1-seed17: 122 windows, 24 not reached by the draws listed before it
+    eco1-seed18: 122 windows, 18 not reached by the draws listed before it
+    Together: 262 of 608 windows reached, 346 never checked
+    Earlier draws (runs/reports/drc-eco1-not-reached-seed13.txt): 178 of the changed windows reached, 84 not reached
+    Changed windows: 262 hold one of 975 new cells or a wire of one of 731 rerouted nets; 196 reached, 66 not reached
+
+(The "Together" line counts only seeds 14 to 18.) The five seeds reached 6,
+3, 4, 2 and 3 of the 84, so 196 of the 262 changed windows are checked and 66
+are not. The script ends in ``FAIL``. The 66 windows that no draw reached,
+kept in ``runs/reports/drc-eco1-not-reached-seed18.txt`` for the next draws,
+are::
+
+    Not reached (row, column): (0,1) (0,9) (0,29) (1,5) (2,1) (2,7) (2,9)
+    (2,15) (2,22) (2,24) (2,25) (2,26) (2,29) (3,1) (3,5) (3,7) (3,9) (3,13)
+    (3,15) (3,29) (4,1) (4,3) (4,7) (5,1) (5,3) (5,13) (5,15) (5,29) (7,15)
+    (7,16) (7,29) (8,14) (8,29) (10,9) (10,10) (10,11) (10,12) (10,13) (10,15)
+    (11,7) (11,14) (12,14) (13,14) (13,15) (13,22) (13,23) (13,24) (13,25)
+    (14,9) (14,10) (14,11) (14,12) (14,15) (14,22) (14,23) (14,24) (14,25)
+    (14,26) (15,12) (16,14) (16,23) (16,26) (17,14) (17,22) (17,26) (18,24)
+
+At about three windows a draw of 45 to 60 minutes, the other 66 would need
+some twenty more draws; they have not been run, and the 66 windows stay
+unchecked.
