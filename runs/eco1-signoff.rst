@@ -90,4 +90,5 @@ Not run here
 
 Only the whole run's draw of 122 DRC windows ran in this run. The ECO's
 changed windows and the further draws on them are counted in
-``runs/drc-draws.rst``. The release run of the four revisions has not run.
+``runs/drc-draws.rst``. The release run of the four revisions came later, as
+run release-1.2 (``runs/release-1.2.rst``).

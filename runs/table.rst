@@ -172,6 +172,14 @@ Runs
      - unchanged
      - 0 router, 0 deck
      - 10,202
+   * - release-1.2
+     - all four layouts from a clean checkout and whole sign-off of the four revisions with the release bars, in one make run (grade: SIGNOFF FAIL on its two open items)
+     - 55.4 (base), 18.8 (stepping), -29.5 (grade), 18.8 (ECO)
+     - 0, 0, -397, 0
+     - 8.1 (base, stepping), 5.8 (grade), 8.0 (ECO)
+     - unchanged
+     - 0 router, 0 deck
+     - 10,089, 10,090 and 10,202
 
 For placement runs, slack is at the slow corner with ideal clocks and wires
 estimated from the placement, at 1,156 ps, and hold is at the slow corner
