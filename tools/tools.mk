@@ -55,9 +55,10 @@ $(NETLIST_MODELS):
 	gatesyn models $(foreach lib,$(wildcard $(foreach flavour,R L SL,$(LIB_DIR)/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*)),--lib $(lib)) \
 	    -o $@ > $(@D)/netlist_models.log 2>&1 || { tail -20 $(@D)/netlist_models.log; rm -f $@; exit 1; }
 
-# Simulation in four states: $(1) is the file list with the top module tb, $(2) the log and $(3) the
-# check's name. The log is shown as the run goes. An $error in the testbench also stops the run with an error.
+# Simulation in four states: $(1) is the file list with the top module tb, or the top that $(4)
+# names, $(2) the log and $(3) the check's name. The log is shown as the run goes. An $error in the
+# testbench also stops the run with an error.
 define run_simulation
-	poppy sim -f $(1) --top tb -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) 2>&1 \
+	poppy sim -f $(1) --top $(or $(4),tb) -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) 2>&1 \
 	    | tee $(2) || { echo "$(3): FAIL, the simulation stopped with an error (log in $(2))"; exit 1; }
 endef
