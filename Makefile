@@ -111,6 +111,7 @@ eco: $(ECO)/$(TOP).gds
 # that each round holds its own to.
 GRADE := $(BUILD)/eco1000
 ECO1 := $(BUILD)/eco1
+ECO2 := $(BUILD)/eco2
 GRADE_ROUNDS := 1 2 3
 GRADE_LAST := $(lastword $(GRADE_ROUNDS))
 GRADE_COMMON := eco/grade.tcl eco/grade_round.tcl tools/hold_repair.tcl flow/eco.tcl scripts/eco_share.py $(PLACE_LOAD)
@@ -181,7 +182,7 @@ route-targets: $(FINAL)/$(TOP).gds
 # own), netlist, SPEF, and the sign-off constraints of both modes
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-export VIEW_DB VIEW_DIR VIEW_CORNER VIEW_CLK_PERIOD VIEW_MODE
+export VIEW_DB VIEW_DIR VIEW_CORNER VIEW_CLK_PERIOD VIEW_MODE VIEW_SDC_DIR
 write_views = $(foreach corner,$(VIEW_CORNERS),$(MAKE) view-corner VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_CORNER=$(corner) $(3) &&) \
     $(foreach mode,$(VIEW_MODES),$(MAKE) view-constraints VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_MODE=$(mode) $(3) &&) \
     cp $(4) $(2)/$(TOP).gds && \
@@ -195,6 +196,8 @@ views-1000: $(GRADE)/$(TOP).gds
 	$(call write_views,$(GRADE)/$(TOP).odb,$(BUILD)/views1000,VIEW_CLK_PERIOD=1000,$(GRADE)/$(TOP).gds)
 views-eco1: $(ECO1)/$(TOP).gds
 	$(call write_views,$(ECO1)/$(TOP).odb,$(BUILD)/views_eco1,VIEW_CLK_PERIOD=1111,$(ECO1)/$(TOP).gds)
+views-eco2: $(ECO2)/$(TOP).gds
+	$(call write_views,$(ECO2)/$(TOP).odb,$(BUILD)/views_eco2,VIEW_CLK_PERIOD=1111 VIEW_SDC_DIR=constraints/eco2,$(ECO2)/$(TOP).gds)
 view-corner:
 	$(call run_layout,flow/views.tcl,$(VIEW_DIR)/views_$(VIEW_CORNER).log)
 	tail -1 $(VIEW_DIR)/views_$(VIEW_CORNER).log
@@ -202,14 +205,16 @@ view-constraints:
 	$(call run_layout,flow/view_constraints.tcl,$(VIEW_DIR)/constraints_$(VIEW_MODE).log)
 	tail -1 $(VIEW_DIR)/constraints_$(VIEW_MODE).log
 
-# Copy the built LEF and Liberty of the three revisions into views/, where sign-off holds them to each new build
-views-update: views views-900 views-1000 views-eco1
+# Copy the built LEF and Liberty of the revisions into views/, where sign-off holds them to each new build
+views-update: views views-900 views-1000 views-eco1 views-eco2
 	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_*.lib views/base/
 	cp $(BUILD)/views900/$(TOP).lef $(BUILD)/views900/$(TOP)_*.lib views/stepping/
 	mkdir -p views/grade views/eco1
 	cp $(BUILD)/views1000/$(TOP).lef $(BUILD)/views1000/$(TOP)_*.lib views/grade/
 	cp $(BUILD)/views_eco1/$(TOP).lef $(BUILD)/views_eco1/$(TOP)_*.lib views/eco1/
 	cp $(ECO1_LAYOUT)/spares.csv views/eco1/spare_cells.csv
+	mkdir -p views/eco2
+	cp $(BUILD)/views_eco2/$(TOP).lef $(BUILD)/views_eco2/$(TOP)_*.lib views/eco2/
 
 # Clock skew and insertion delay at the port registers, after the tree and on the routed block
 clock-report: $(FLOW)/9_cts.odb
@@ -230,7 +235,8 @@ signoff: $(FINAL)/$(TOP).gds
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP); base=$$?; \
 	    $(MAKE) signoff-900; stepping=$$?; \
 	    $(MAKE) signoff-1000; grade=$$?; \
-	    $(MAKE) signoff-eco1; eco1=$$?; exit $$((base || stepping || grade || eco1))
+	    $(MAKE) signoff-eco1; eco1=$$?; \
+	    $(MAKE) signoff-eco2; eco2=$$?; exit $$((base || stepping || grade || eco1 || eco2))
 
 signoff-900: $(ECO)/$(TOP).gds
 	$(MAKE) eco-equiv eco-targets views-900
@@ -307,7 +313,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_eco_share.py tests/test_grade_report.py tests/test_drc_windows.py tests/test_liberty_ports.py tests/test_eco1_report.py
 
 # The test command of continuous integration
-ci: function eco1-bench ci-flow report targets scan-check xcheck model-test
+ci: function eco1-bench eco2-bench eco2-cdc-check ci-flow report targets scan-check xcheck eco2-xcheck model-test
 
 # Cell counts at 64 and 48 queues
 sizing: $(call stamps,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc))
@@ -346,6 +352,60 @@ xcheck: $(CELL_MODELS)
 	@echo "xcheck: PASS, no unknown control output after reset, and both bad inputs are caught"
 .PHONY: scan-check xcheck
 
+# The same four-state check on ECO 2's RTL, whose completion word no longer takes the core reset
+eco2-xcheck: $(CELL_MODELS) $(ECO2)/rtl/patched.txt
+	@mkdir -p $(XCHECK)/eco2 && printf '%s\n' $(abspath $(CELL_MODELS) $(ECO2_RTL) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) tests/xcheck/xcheck_tb.sv) > $(XCHECK)/eco2/files.f
+	$(call run_simulation,$(XCHECK)/eco2/files.f,$(XCHECK)/eco2/sim.log,eco2-xcheck)
+	@echo "eco2-xcheck: PASS, no unknown control output of ECO 2's RTL after reset"
+.PHONY: eco2-xcheck
+
+# The ring crossing's completion word check (tb/qm_ring_cdc_check.sv of ECO 2's bench) reads
+# signals inside the design, so it is bound into RTL runs of the bench here and not in sign-off.
+# It passes on ECO 2's RTL in runs core_reset and ring_reset, and must fail on ECO 1's RTL, whose
+# core reset clears the completion word.
+CDC_CHECK := $(BUILD)/cdc_check
+cdc_files = mkdir -p $(CDC_CHECK)/$(1) && printf '%s\n' $(abspath $(2) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) \
+    $(CELL_MODELS) $(ECO2)/tb/qm_tb_pkg.sv $(ECO2)/tb/tomura_qm_tb.sv $(ECO2)/tb/qm_ring_cdc_check.sv) +test=$(3) \
+    > $(CDC_CHECK)/$(1)/files.f
+eco2-cdc-check: $(CELL_MODELS) $(ECO2)/rtl/patched.txt $(ECO2)/tb/patched.txt $(ECO1)/rtl/patched.txt
+	@$(call cdc_files,core_reset,$(ECO2_RTL),core_reset)
+	@$(call cdc_files,ring_reset,$(ECO2_RTL),ring_reset)
+	@$(call cdc_files,eco1_core_reset,$(ECO1_RTL),core_reset)
+	$(call run_simulation,$(CDC_CHECK)/core_reset/files.f,$(CDC_CHECK)/core_reset/sim.log,eco2-cdc-check,tomura_qm_tb)
+	grep -q "BENCH PASS" $(CDC_CHECK)/core_reset/sim.log
+	$(call run_simulation,$(CDC_CHECK)/ring_reset/files.f,$(CDC_CHECK)/ring_reset/sim.log,eco2-cdc-check,tomura_qm_tb)
+	grep -q "BENCH PASS" $(CDC_CHECK)/ring_reset/sim.log
+	@echo "eco2-cdc-check: running run core_reset on ECO 1's RTL, which must fail"
+	-$(call run_simulation,$(CDC_CHECK)/eco1_core_reset/files.f,$(CDC_CHECK)/eco1_core_reset/sim.log,eco2-cdc-check,tomura_qm_tb) > /dev/null
+	grep -m1 "completion toggle changed at a core reset" $(CDC_CHECK)/eco1_core_reset/sim.log
+	@echo "eco2-cdc-check: PASS, the completion word changes only through the handshake on ECO 2's RTL, and the check fails on ECO 1's"
+.PHONY: eco2-cdc-check
+
+# Lag probe on ECO 2's RTL: the shortest distance from which the exhaustion test counts each kind
+# of event that moves F, V or M, at the exhaustion boundary
+LAG := $(BUILD)/lag
+lag-probe: $(CELL_MODELS) $(ECO2)/rtl/patched.txt
+	@mkdir -p $(LAG) && printf '%s\n' $(abspath $(ECO2_RTL) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) $(CELL_MODELS) tests/lag/lag_probe_tb.sv) > $(LAG)/files.f
+	$(call run_simulation,$(LAG)/files.f,$(LAG)/sim.log,lag-probe) > /dev/null
+	grep -q "PROBE PASS" $(LAG)/sim.log
+	sed -n '/^Smallest d/,/PROBE PASS/p' $(LAG)/sim.log
+.PHONY: lag-probe
+
+# Rate cases on ECO 2's RTL: ring counter reads under single-cell packets to one queue, to
+# changing queues and under 2-cell packets, and dequeue with the free cells collected in one bank
+RATE := $(BUILD)/rate
+RATE_CASES := same rotate two bank0_62 bank0_48
+rate_same := +case=same
+rate_rotate := +case=rotate
+rate_two := +case=two
+rate_bank0_62 := +case=bank0 +fill_queues=62
+rate_bank0_48 := +case=bank0 +fill_queues=48
+rate-probe: $(CELL_MODELS) $(ECO2)/rtl/patched.txt
+	@$(foreach case,$(RATE_CASES),mkdir -p $(RATE)/$(case) && printf '%s\n' $(abspath $(ECO2_RTL) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) $(CELL_MODELS) tests/rate/rate_probe_tb.sv) $(rate_$(case)) > $(RATE)/$(case)/files.f &&) true
+	$(foreach case,$(RATE_CASES),$(call run_simulation,$(RATE)/$(case)/files.f,$(RATE)/$(case)/sim.log,rate-probe) && grep -q "PROBE PASS" $(RATE)/$(case)/sim.log &&) true
+	grep -h "RESULT" $(foreach case,$(RATE_CASES),$(RATE)/$(case)/sim.log)
+.PHONY: rate-probe
+
 # Functional ECO 1 on the stepping: the RTL and bench changes are patches that apply to copies
 # under build/eco1, so that rtl/ and tb/ stay as released
 ECO1_RTL := $(patsubst rtl/%,$(ECO1)/rtl/%,$(RTL))
@@ -382,6 +442,88 @@ eco1-function: $(ECO1)/rtl/patched.txt $(ECO1)/tb/patched.txt
 eco1-bench: $(ECO1)/rtl/patched.txt $(ECO1)/tb/patched.txt
 	signoff run signoff/$(TOP)_900_eco1.toml --only design,bench --out $(BUILD)/ci/bench_eco1
 .PHONY: eco1-function eco1-bench
+
+# Functional ECO 2 on ECO 1's layout: its RTL and bench patches apply on top of ECO 1's copies
+ECO2_RTL := $(patsubst rtl/%,$(ECO2)/rtl/%,$(RTL))
+$(ECO2)/rtl/patched.txt: $(call stamps,$(RTL) eco/rtl.patch eco/rtl2.patch)
+	rm -rf $(ECO2)/rtl && mkdir -p $(ECO2)/rtl
+	cp $(RTL) $(ECO2)/rtl/
+	patch -s -p1 -d $(ECO2) < eco/rtl.patch
+	patch -s -p1 -d $(ECO2) < eco/rtl2.patch
+	cd $(ECO2) && sha256sum rtl/*.sv > rtl/patched.txt
+$(ECO2_RTL): $(ECO2)/rtl/patched.txt ;
+eco2-rtl: $(ECO2)/rtl/patched.txt
+
+ECO2_SYNTH := $(ECO2)/synth/$(TOP).v
+$(ECO2_SYNTH): $(call stamps,$(ECO2_RTL) tools/synth.tcl $(wildcard constraints/*.sdc)) $(STAMPS)/synth.config
+	$(call run_synthesis,$(ECO2)/synth,CLASSES=$(CLASSES),$(ECO2_RTL))
+eco2-synth: $(ECO2_SYNTH)
+.PHONY: eco2-rtl eco2-synth
+
+ECO2_TB := $(patsubst tb/%,$(ECO2)/tb/%,$(TB))
+$(ECO2)/tb/patched.txt: $(call stamps,$(TB) eco/tb.patch eco/tb2.patch)
+	rm -rf $(ECO2)/tb && mkdir -p $(ECO2)/tb
+	cp $(TB) $(ECO2)/tb/
+	patch -s -p1 -d $(ECO2) < eco/tb.patch
+	patch -s -p1 -d $(ECO2) < eco/tb2.patch
+	cd $(ECO2) && sha256sum tb/*.sv > tb/patched.txt
+$(ECO2_TB): $(ECO2)/tb/patched.txt ;
+eco2-tb: $(ECO2)/tb/patched.txt
+eco2-function: $(ECO2)/rtl/patched.txt $(ECO2)/tb/patched.txt
+	signoff run signoff/$(TOP)_900_eco2.toml --only design,bench,coverage,mutants --out $(BUILD)/ci/function_eco2
+eco2-bench: $(ECO2)/rtl/patched.txt $(ECO2)/tb/patched.txt
+	signoff run signoff/$(TOP)_900_eco2.toml --only design,bench --out $(BUILD)/ci/bench_eco2
+.PHONY: eco2-tb eco2-function eco2-bench
+
+# The patch netlist of ECO 2: the cones of its new and changed registers, against ECO 1's layout netlist
+$(ECO2)/patch.tcl: $(call stamps,scripts/eco2_patch.py scripts/eco1_patch.py $(ECO2_SYNTH) $(ECO1)/$(TOP).v)
+	python3 scripts/eco2_patch.py $(ECO2_SYNTH) $(ECO1)/$(TOP).v --lib-dir $(LIB_DIR) -o $@ > $(ECO2)/patch.log; \
+	    status=$$?; grep -v "^eco2_patch: \(new\|changed\|unloaded\) " $(ECO2)/patch.log; exit $$status
+
+# The ECO stage on ECO 1's routed database
+ECO2_LAYOUT := $(ECO2)/layout
+$(ECO2_LAYOUT)/$(TOP).odb: $(call stamps,eco/eco2.tcl eco/functional.tcl eco/grade.tcl tools/hold_repair.tcl flow/eco.tcl flow/scan.tcl $(PLACE_LOAD) $(wildcard constraints/eco2/*.sdc) $(ECO2)/patch.tcl $(ECO1)/$(TOP).odb $(GRADE)/base_supply.txt)
+	$(call run_layout,eco/eco2.tcl,$(LOGS)/16_eco2.log)
+	grep -h "^Before:\|^After\|^ECO\|^Chains\|^New paths\|^Crossing paths\|^Supply wiring" $(LOGS)/16_eco2.log
+$(ECO2)/$(TOP).gds: $(call stamps,scripts/merge_gds.py $(ECO2_LAYOUT)/$(TOP).odb)
+	cp $(ECO2_LAYOUT)/$(TOP).odb $(ECO2_LAYOUT)/$(TOP).def $(ECO2_LAYOUT)/$(TOP).v $(ECO2)/
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO2)/$(TOP).def -rd gds_file=$@ > $(LOGS)/16_gds.log 2>&1 || { tail -20 $(LOGS)/16_gds.log; exit 1; }
+	tail -1 $(LOGS)/16_gds.log
+eco2: $(ECO2)/$(TOP).gds
+$(ECO2)/$(TOP).odb: $(ECO2)/$(TOP).gds ;
+.PHONY: eco2
+
+# Equivalence of ECO 2's netlist with its RTL's synthesized netlist, its targets, chains and share
+eco2-equiv: $(ECO2)/$(TOP).gds
+	$(call run_equivalence,$(ECO2)/$(TOP).v,$(ECO2_SYNTH),eco2/equiv)
+eco2-targets: export REPORT_DB := $(ECO2)/$(TOP).odb
+eco2-targets: export REPORT_CLK_PERIOD := 1111
+eco2-targets: $(ECO2)/$(TOP).gds
+	$(call run_layout,scripts/report_place.tcl,$(ECO2)/report.txt)
+	python3 scripts/check_targets.py $(ECO2)/report.txt --sizing $(FLOW)/sizing.txt
+eco2-scan-check: $(ECO2)/$(TOP).gds $(NETLIST_MODELS)
+	python3 tests/scan/chains.py $(ECO2)/$(TOP).v $(SCAN)/eco2 $(addprefix --file ,$(SCAN_SOURCES))
+	$(call run_simulation,$(SCAN)/eco2/files.f,$(SCAN)/eco2/sim.log,scan-check)
+	@echo "eco2-scan-check: PASS, every chain of the ECO's netlist shifts its pattern"
+eco2-report: $(ECO2)/$(TOP).gds
+	python3 scripts/eco_share.py $(ECO1)/$(TOP).def $(ECO2)/$(TOP).def --stop 0.03 --list $(ECO2)/share.csv > $(ECO2)/share.txt; \
+	    status=$$?; cat $(ECO2)/share.txt; test $$status -eq 0
+	python3 scripts/eco_share.py $(ECO)/$(TOP).def $(ECO2)/$(TOP).def --stop 0.03 --list $(ECO2)/share_both.csv > $(ECO2)/share_both.txt; \
+	    status=$$?; cat $(ECO2)/share_both.txt; test $$status -eq 0
+signoff-eco2: $(ECO2)/$(TOP).gds $(ECO2)/rtl/patched.txt $(ECO2)/tb/patched.txt
+	$(MAKE) eco2-equiv eco2-targets eco2-scan-check eco2-report eco2-exception-report views-eco2
+	signoff run signoff/$(TOP)_900_eco2.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900_eco2
+# Timing exceptions of ECO 2's layout by endpoint in both modes, from its own constraints
+eco2-exception-report: $(ECO2)/$(TOP).gds
+	$(MAKE) eco2-exception-mode EXCEPTION_MODE=func
+	$(MAKE) eco2-exception-mode EXCEPTION_MODE=shift
+eco2-exception-mode: export REPORT_DB := $(ECO2)/$(TOP).odb
+eco2-exception-mode: export REPORT_MODE = $(EXCEPTION_MODE)
+eco2-exception-mode: export REPORT_SDC_DIR := constraints/eco2
+eco2-exception-mode:
+	$(call run_layout,scripts/exception_report.tcl,$(ECO2)/exceptions_$(EXCEPTION_MODE).txt)
+	sed -n '/^Exceptions/,/^Hold WNS/p' $(ECO2)/exceptions_$(EXCEPTION_MODE).txt
+.PHONY: eco2-equiv eco2-targets eco2-scan-check eco2-report views-eco2 signoff-eco2 eco2-exception-report eco2-exception-mode
 
 # The patch netlist: the new registers' cones and the read-data select, from both synthesized netlists
 $(ECO1)/patch.tcl: $(call stamps,scripts/eco1_patch.py $(ECO1_SYNTH) $(SYNTH_NETLIST))

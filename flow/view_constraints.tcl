@@ -7,8 +7,11 @@ set mode $::env(VIEW_MODE)
 if {[info exists ::env(VIEW_CLK_PERIOD)] && $::env(VIEW_CLK_PERIOD) ne ""} {
     set clk_period $::env(VIEW_CLK_PERIOD)
 }
+if {[info exists ::env(VIEW_SDC_DIR)] && $::env(VIEW_SDC_DIR) ne ""} {
+    set sdc_file $::env(VIEW_SDC_DIR)/$top.sdc
+}
 if {$mode ne "func"} {
-    set sdc_file constraints/${top}_$mode.sdc
+    set sdc_file [file dirname $sdc_file]/${top}_$mode.sdc
 }
 set ::clock_tree_built 1
 source flow/load.tcl

@@ -7,6 +7,9 @@ set corners $::env(VIEW_CORNER)
 if {[info exists ::env(VIEW_CLK_PERIOD)] && $::env(VIEW_CLK_PERIOD) ne ""} {
     set clk_period $::env(VIEW_CLK_PERIOD)
 }
+if {[info exists ::env(VIEW_SDC_DIR)] && $::env(VIEW_SDC_DIR) ne ""} {
+    set sdc_file $::env(VIEW_SDC_DIR)/$top.sdc
+}
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file

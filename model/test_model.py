@@ -53,6 +53,16 @@ def test_exhaustion_margin_counts_pipeline_and_mirror_pool():
     assert qm.decide(free=21, unfilled=0, **rule(16, cells=3, mirrored=6)) == qm.ADMIT
 
 
+@pytest.mark.parametrize("revision, outcome", [(qm.ECO2, qm.EXHAUSTION), (qm.ECO1, qm.ADMIT)])
+def test_kept_cells_beyond_pool_size_hold_back_nothing(revision, outcome):
+    # P = 0 and M = 16: U is 48 - 40 = 8, where the earlier revisions take 48 - 40 + 16
+    assert qm.free_shared(48, 40, 0, 16, qm.ECO2) == 8
+    assert qm.free_shared(48, 40, 0, 16, qm.ECO1) == 24
+    assert qm.decide(free=48, unfilled=40, revision=revision,
+                     **rule(0, reserve=0, pool=0, mirrored=16)) == outcome
+    assert qm.free_shared(48, 40, 16, 10, qm.ECO2) == qm.free_shared(48, 40, 16, 10, qm.ECO1) == 2
+
+
 def test_large_packets_leave_other_reserves_alone():
     # 32 empty queues with reserves of 8 hold back 256 pointers and the pool 16,
     # so 302 free pointers leave 30 shared cells
@@ -273,9 +283,9 @@ def test_watermark_counts_same_cycle_dequeue_first():
 
 # Cells that find no pointer
 
-def starving_slice(free_pointers=()):
+def starving_slice(free_pointers=(), revision=qm.ECO1):
     # leave only the given pointers in the free lists
-    model = qm.Slice(qm.ECO1)
+    model = qm.Slice(revision)
     for bank in model.free:
         bank.clear()
     for ptr in free_pointers:
@@ -375,3 +385,56 @@ def test_release_into_full_bank_is_an_error():
     model.release(5, 100)
     assert model.release_errors == 1
     assert model.free_count() == 8192
+
+
+def test_two_release_errors_at_one_edge_count_two():
+    model = qm.Slice(qm.ECO2)
+    model.release(5, 0x0003)
+    model.release(5, 0x1803, mirror=True)
+    model.release(7, 0x0811)
+    model.release(7, 0x0812, mirror=True)
+    assert model.read(0x0215) == (qm.KIND_READ_DATA, 4)
+    assert model.free_count() == 8192
+
+
+@pytest.mark.parametrize("revision, shared_admitted, starved", [(qm.ECO2, 0, 0), (qm.ECO1, 16, 8)])
+def test_lowered_pool_leaves_reserve_pointers_to_reserve(revision, shared_admitted, starved):
+    # 48 free pointers, a reserve of 40 unfilled, 16 kept cells and the pool size lowered to 0
+    model = qm.Slice(revision)
+    for queue in range(qm.QUEUES):
+        model.write(queue, qm.pack_settings(40 if queue == 5 else 0, 256, 6))
+    model.mirrored = 16
+    model.write(0x0200, 0)
+    for bank in model.free:
+        while len(bank) > 12:
+            bank.popleft()
+    edge = 10
+    admitted = 0
+    while not model.enqueue(edge, 7 + admitted % 4, 1, 1, 64, 64)[0]:
+        admitted += 1
+        edge += 15
+    assert admitted == shared_admitted
+    for index in range(40):
+        model.enqueue(edge + 4 * index, 5, 1, 1, 64, 64)
+    assert model.read(0x021A) == (qm.KIND_READ_DATA, starved)
+
+
+def test_peak_starts_at_first_stored_cell_of_starved_packet():
+    model = starving_slice(revision=qm.ECO2)
+    model.release(5, 0x0100)
+    model.release(5, 0x0101)
+    assert model.enqueue(10, 9, 1, 0, 256, 700)[0] is False
+    assert model.enqueue(11, 9, 0, 1, 188)[0] is False
+    model.dequeue(20, 9)
+    model.dequeue(21, 9)
+    model.release(30, 0x0100)
+    model.release(30, 0x0101)
+    for bank in model.free[1:]:
+        bank.clear()
+    model.free[0].clear()
+    assert model.enqueue(40, 11, 1, 0, 256, 600) == (True, 0, None)
+    model.release(41, 0x0200)
+    model.release(41, 0x0201)
+    assert model.enqueue(49, 11, 0, 0, 256)[0] is False
+    assert model.enqueue(57, 11, 0, 1, 88)[0] is False
+    assert qm.split_word1(model.read(0x014B)[1]) == (0, 2)

@@ -29,13 +29,20 @@ def alpha_times(code, shared):
     return shared >> (3 - code)
 
 
-def free_shared(free, unfilled, pool, mirrored):
-    return max(0, free - unfilled - (pool - mirrored))
+def pool_unused(pool, mirrored, revision):
+    # Revisions before ECO 2 take P - M signed, so kept cells beyond the pool size add to U.
+    if revision == ECO2:
+        return max(0, pool - mirrored)
+    return pool - mirrored
 
 
-def decide(length, cells, free, unfilled, pool, mirrored, reserve, alpha_code):
+def free_shared(free, unfilled, pool, mirrored, revision=None):
+    return max(0, free - unfilled - pool_unused(pool, mirrored, revision))
+
+
+def decide(length, cells, free, unfilled, pool, mirrored, reserve, alpha_code, revision=None):
     beyond = max(0, cells - max(0, reserve - length))
-    shared = free_shared(free, unfilled, pool, mirrored)
+    shared = free_shared(free, unfilled, pool, mirrored, revision)
     if beyond > 0 and shared < beyond + SHARED_MARGIN:
         return EXHAUSTION
     if length > reserve and length - reserve >= alpha_times(alpha_code, shared):
@@ -112,7 +119,8 @@ FIXED_REGISTERS = {
 
 RELEASED = ("tomura_qm", "tomura_qm_900", "tomura_qm_1000")
 ECO1 = "tomura_qm_900_eco1"
-REVISIONS = RELEASED + (ECO1,)
+ECO2 = "tomura_qm_900_eco2"
+REVISIONS = RELEASED + (ECO1, ECO2)
 ECO1_REGISTERS = {
     0x021A: ("starved_cells", "RO", 0, MASK32),
 }
@@ -125,7 +133,7 @@ def check_revision(revision):
 
 def fixed_registers(revision):
     check_revision(revision)
-    if revision == ECO1:
+    if revision in (ECO1, ECO2):
         return {**FIXED_REGISTERS, **ECO1_REGISTERS}
     return FIXED_REGISTERS
 
@@ -385,7 +393,7 @@ class Slice:
         length = self.length[queue]
         free = self.free_count() if free is None else free
         decision = decide(length, cells_of(pkt_bytes), free, self.unfilled(), self.pool,
-                          self.mirrored, reserve, alpha)
+                          self.mirrored, reserve, alpha, self.revision)
         packet = {"queue": queue, "bytes": pkt_bytes, "decision": decision, "cells": [],
                   "ce": decision == ADMIT and marked(length, ecn, step), "reported": False}
         if decision != ADMIT:
