@@ -311,6 +311,9 @@ foreach name $eco2_unloaded {
 
 # Setup margin of the start paths after routing, on the layout's extraction (ps)
 set eco2_setup_margin 5.0
+# Hold margin in mode shift (ps). Routing took up to 3.4 ps from the repaired crossing paths from
+# ring_clk to clk, and sign-off read them up to 4.2 ps worse than the layout's extraction.
+set eco2_shift_hold_margin 12.0
 
 # Repair the new paths only, as ECO 1 did, and hold in both modes. In mode shift the two clocks
 # are one, so hold repair there also pads the crossing paths from ring_clk to clk.
@@ -357,7 +360,7 @@ grade_mode func
 grade_hold_repair $eco1_hold_margin
 grade_mode shift
 report_checks -path_delay min -scenes FF -from [get_clocks ring_clk] -to [get_clocks clk] -digits 1
-grade_hold_repair $eco1_hold_margin
+grade_hold_repair $eco2_shift_hold_margin
 grade_mode func
 puts [grade_figures_line "After repair of the new paths" [grade_figures]]
 report_checks -to $new_end_pins -path_delay max -scenes SS -digits 1 -fields {cap slew fanout}

@@ -7,6 +7,9 @@ set sdc_dir constraints
 if {[info exists ::env(REPORT_SDC_DIR)]} {
     set sdc_dir $::env(REPORT_SDC_DIR)
 }
+if {[info exists ::env(REPORT_CLK_PERIOD)] && $::env(REPORT_CLK_PERIOD) ne ""} {
+    set clk_period $::env(REPORT_CLK_PERIOD)
+}
 set sdc_file $sdc_dir/${top}.sdc
 if {$mode ne "func"} {
     set sdc_file $sdc_dir/${top}_$mode.sdc
@@ -25,10 +28,15 @@ foreach corner $corners {
 }
 file delete $spef_file
 
-# Count the distinct endpoints of the paths that each exception covers
+# Count the distinct endpoints of the setup paths, or of the hold paths, that each exception can cover
 proc endpoints {args} {
+    set delay max
+    if {[lindex $args 0] eq "-hold"} {
+        set delay min
+        set args [lrange $args 1 end]
+    }
     set ends [dict create]
-    foreach path_end [find_timing_paths {*}$args -path_delay max -group_path_count 500000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths {*}$args -path_delay $delay -group_path_count 500000 -endpoint_path_count 1] {
         dict set ends [get_full_name [[$path_end vertex] pin]] 1
     }
     return [dict size $ends]
@@ -39,20 +47,23 @@ foreach port {scan_mode scan_en rst_n ring_rst_n} {
     set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
     puts "  case analysis on $port: [expr {$value eq "" ? "none" : $value}]"
 }
-puts [format "  %-48s %9s" exception endpoints]
+puts [format "  %-48s %9s %9s" "paths that the exceptions can cover" endpoints "with hold"]
 set covered 0
+set held 0
 foreach {name from to} {
-    "rst_n: max delay, no hold"                 {-from [get_ports rst_n]} {}
-    "ring_rst_n: max delay, no hold"            {-from [get_ports ring_rst_n]} {}
-    "clk to ring_clk: max delay, no hold"       {-from [get_clocks clk]} {-to [get_clocks ring_clk]}
-    "ring_clk to clk: max delay, no hold"       {-from [get_clocks ring_clk]} {-to [get_clocks clk]}
+    "from rst_n"                                {-from [get_ports rst_n]} {}
+    "from ring_rst_n"                           {-from [get_ports ring_rst_n]} {}
+    "clk to ring_clk"                           {-from [get_clocks clk]} {-to [get_clocks ring_clk]}
+    "ring_clk to clk"                           {-from [get_clocks ring_clk]} {-to [get_clocks clk]}
 } {
     set count [endpoints {*}[subst $from] {*}[subst $to]]
+    set hold_count [endpoints -hold {*}[subst $from] {*}[subst $to]]
     incr covered $count
-    puts [format "  %-48s %9d" $name $count]
+    incr held $hold_count
+    puts [format "  %-48s %9d %9d" $name $count $hold_count]
 }
 set total [endpoints]
-puts [format "  %-48s %9d" "sum of the above" $covered]
+puts [format "  %-48s %9d %9d" "sum of the above" $covered $held]
 puts [format "  %-48s %9d" "all timed endpoints" $total]
 
 # Worst slacks of the mode over both corners

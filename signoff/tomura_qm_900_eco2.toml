@@ -12,8 +12,8 @@ start = "build/eco1/tomura_qm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Signal routing ends at M7, so these carry the power grid alone
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_enqueue.peak_restart*", "u_free_list.free_err_single[*", "u_free_list.free_err_double[*", "u_free_list.rel_error[*", "spare_g*_dffhqnx1_*"]
-reason = "a functional change on ECO 1's routed layout adds cells on free sites and reroutes only the changed nets; no start cell moves or goes. The nine new flops are the clock tree's only new sinks, each on an existing ungated leaf next to it. The 80 spare flops of ECO 1 keep their clock pins tied low, off the tree, and the clock tree check counts them as added registers"
+except = ["u_enqueue.peak_restart*", "u_free_list.free_err_single[*", "u_free_list.free_err_double[*", "u_free_list.rel_error[*", "u_config.free_single_events*", "u_config.free_double_events*", "u_config.release_events*"]
+reason = "a functional change on ECO 1's routed layout adds cells on free sites and reroutes only the changed nets; no start cell moves or goes. The 19 new flops (the peak's restart mark, the free list's flags for each bank and lane, and the configuration block's counts of them) are the clock tree's only new sinks, each on an existing ungated leaf next to it"
 
 [[goal]]
 figure = "period_clk_ns"
