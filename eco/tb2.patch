@@ -22,6 +22,10 @@ with 24 reads of the report window, each cut by a core reset at a later point
 between its header and its response. Every read must get its data or not
 ready, and the ring must answer normally after initialization.
 
+Every run but ecc, which injects errors, must read the link and free-list
+error counters at 0x0210 to 0x0213 as 0 whenever it checks the status
+registers.
+
 The new file tb/qm_ring_cdc_check.sv binds a check into qm_ring_cdc. The
 completion word and its toggle may change only together, once for each
 request that the ring side launches, when the core answers or completes it,
@@ -324,7 +328,18 @@ compiled into RTL runs alone.
    task automatic drain_all();
      int old_policy;
      old_policy = deq_policy;
-@@ -1546,7 +1601,7 @@
+@@ -1516,6 +1571,10 @@
+     ring_expect('h219, unfilled_now(), {what, ": unfilled reserves"});
+     ring_expect('h216, unreported, {what, ": unreported drops"});
+     ring_expect('h215, release_errors, {what, ": release errors"});
++    // only run ecc injects errors, so every other run must read clean link and free-list words
++    if (test_name != "ecc") begin
++      for (int a = 'h210; a <= 'h213; a++) ring_expect(a, 0, $sformatf("%s: error counter 0x%04h", what, a));
++    end
+     check_free_count(what);
+   endtask
+ 
+@@ -1546,7 +1605,7 @@
      int others;
      int reserve;
      others = unfilled_now() - int'(set_cur[63][13:0]);
@@ -333,7 +348,7 @@ compiled into RTL runs alone.
      if (reserve < 0) reserve = 0;
      set_queue(63, reserve, 256, 3);
    endtask
-@@ -2064,8 +2119,8 @@
+@@ -2064,8 +2123,8 @@
      // raise the reserves of queues 8 to 14 and the pool size over the ring
      for (int q = 8; q <= 14; q++) set_queue(q, 16, 16383, 3);
      ring_write('h200, 32);
@@ -344,7 +359,7 @@ compiled into RTL runs alone.
      check_unfilled_live("unfilled reserves after the raise");
  
      // packets that fill the reserves of queues 8 to 13
-@@ -2330,6 +2385,81 @@
+@@ -2330,6 +2389,81 @@
      check_counters(9, "drop_report");
      check_counters(10, "drop_report");
      check_status_registers("drop_report");
@@ -426,7 +441,7 @@ compiled into RTL runs alone.
    endtask
  
    // counters
-@@ -2372,6 +2502,7 @@
+@@ -2372,6 +2506,7 @@
      wait_quiet();
      check_counters(12, "watermark with dequeues");
      drain_all();
@@ -434,7 +449,7 @@ compiled into RTL runs alone.
  
      // reads during updates
      gen_on = 1;
-@@ -2391,6 +2522,89 @@
+@@ -2391,6 +2526,89 @@
      drain_all();
      for (int q = 10; q < 14; q++) check_counters(q, "after traffic");
      check_status_registers("counters");
@@ -524,7 +539,7 @@ compiled into RTL runs alone.
    endtask
  
    // ring polling
-@@ -2754,6 +2968,7 @@
+@@ -2754,6 +2972,7 @@
      drain_all();
      check_status_registers("after scan mode");
      cut_packet(17);
@@ -532,7 +547,7 @@ compiled into RTL runs alone.
  
      // reset ends at the fourth or fifth edge after rst_n rises
      // In scan mode the reset follows the pin, so initialization starts there at
-@@ -2766,6 +2981,63 @@
+@@ -2766,6 +2985,63 @@
               init_edges.min()[0] - scan_init_edges, init_edges.max()[0] - scan_init_edges);
    endtask
  
@@ -596,7 +611,7 @@ compiled into RTL runs alone.
    // packet cut by a core reset
    task automatic cut_packet(int q);
      desc_t rest [$];
-@@ -2986,6 +3258,7 @@
+@@ -2986,6 +3262,7 @@
      int doubles;
      max_cycles = 80000;
      late_allowed = 2;
@@ -604,7 +619,7 @@ compiled into RTL runs alone.
  
      // single-bit link error
      ring_write('h202, 32'h0000_0045);
-@@ -3098,6 +3371,36 @@
+@@ -3098,6 +3375,36 @@
      check_status_registers("ecc");
    endtask
  
