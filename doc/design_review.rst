@@ -485,3 +485,150 @@ in the plan, and the table gives the check that covers it.
        give the new lengths.
      - ``make eco1-scan-check`` (a scan shift through every chain of the
        ECO's netlist, run eco1-1), and the integration notes
+
+A reading of Functional ECO 2 (``tomura_qm_900_eco2``, which mends four faults
+of every earlier revision on ECO 1's routed database) against the
+requirements, the interface specification, the RTL, the testbench, the
+constraints and the sign-off notes found the cases below. F1 to F5 were
+fixed, F6 to F8 are listed as misses of the requirements, F9 to F12 are
+fixes of the ECO stage, and F13 is a better test for a surviving mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - With 16 kept first cells and the pool size written to 0, *P* - *M*
+       taken with its sign adds 16 to *U*. Shared packets are then admitted
+       down to *F* = 32 below *V* = 40, and 8 of the 40 cells that a queue
+       sends into its reserve come back with ``ptr_discard`` = 1.
+     - high
+     - The pool's unused places are max(0, *P* - *M*) in the RTL
+       (``pool_offset`` and ``pool_offset_short``), the interface document and
+       the model.
+     - run ``drop_report`` of the ECO 2 bench, which fails on ECO 1's RTL
+       (a shared packet admitted where the rule drops it); the model's cases
+       for both revisions
+   * - F2
+     - A core reset that takes effect a few nanoseconds after a ring
+       completion clears ``ack_tag`` and ``ack_toggle`` while the ring side
+       may be sampling them without a synchronizer. The ring node can then
+       stay owed (every later request answered busy) or return a mixed
+       response.
+     - high
+     - The completion word and its toggle change only when the core answers
+       or completes a request, and only the ring side's reset clears the tag
+       and toggle. The crossing entries of the revision's configuration give
+       the reason for both directions.
+     - ``make eco2-cdc-check`` (the completion word check bound into runs
+       ``core_reset`` and ``ring_reset``; it fails on ECO 1's RTL), run
+       ``core_reset`` with 24 reads cut by a core reset
+   * - F3
+     - Two refused releases at one edge count one release error, and words
+       of two free-list banks corrected or found bad at one edge count one at
+       0x0212 or 0x0213.
+     - medium
+     - The free list flags each bank and each lane, and the configuration
+       block adds their number a cycle later.
+     - run ``ecc`` (16 release errors at 8 edges read 16; ECO 1's RTL reads
+       8). The two-bank case of 0x0212 and 0x0213 can't be set up from the
+       ports and is not tested.
+   * - F4
+     - A packet whose first cell finds no pointer takes the previous
+       packet's peak, of any queue, into its watermark (7,692 for a queue
+       that never held more than 2 cells).
+     - medium
+     - A taken first cell that is not stored marks the packet, and its first
+       stored cell starts the peak. Only a taken cell sets the mark, because
+       the stage's fields also load in idle cycles.
+     - run ``counters``: the starved case reads 2 (ECO 1's RTL reads 7,692)
+       and a first cell held on the port for 30 idle cycles keeps 31
+   * - F5
+     - The common constraints drop hold between ``clk`` and ``ring_clk`` in
+       both modes, but in ``shift`` both ports carry the one shift clock, and
+       ``ring_clk`` reaches its registers about 92 ps (FF) before ``clk``. The
+       ring-to-core crossing paths (51 ends on ECO 1's layout, down to
+       -90.8 ps) were never timed for hold, and the test protocol had capture
+       pulse both clocks.
+     - high
+     - The revision's constraints (``constraints/eco2``) keep the crossing
+       exceptions in ``func`` alone, so ``shift`` times the two clocks as
+       related, and the ECO stage repairs hold there. Capture pulses one clock
+       at a time (integration notes, Test).
+     - hold in mode ``shift`` in the revision's sign-off, the ECO stage's
+       crossing figure, ``make eco2-exception-report``
+   * - F6
+     - The requirements let the shared free count lag by one cycle. *F* lags
+       allocations by 4 cycles and releases by 2, and *V* lags dequeues by 3.
+     - medium
+     - Not restored in this ECO, which would need a new admission pipeline.
+       The lags are listed as a miss, and the interface document gives each
+       lag and the margin's derivation (7 cells of 8).
+     - ``make lag-probe``, which measures every lag at the exhaustion
+       boundary and fails if it can't reach it
+   * - F7
+     - The interface said that only single-cell packets to changing queues
+       stall enqueue for a ring counter read. Single-cell packets to one
+       queue do so too.
+     - low
+     - The interface document now says so, and the one-queue case is listed
+       as a miss of the requirement.
+     - ``make rate-probe`` (4 low cycles for 4 reads, for one queue and for
+       changing queues; none with 2-cell packets)
+   * - F8
+     - The interface said that the free cells never collect in one link bank.
+       When the egress releases one bank's pointers only, they do, and the
+       dequeue rate halves.
+     - medium
+     - The interface document states the case, which is listed as a miss.
+     - ``make rate-probe`` (482 requests per 1,000 cycles)
+   * - F9
+     - The ECO stage finds changed registers by random patterns, which
+       seldom reach the carries of a 32-bit count, so the high bits of the
+       error counts looked unchanged.
+     - high
+     - Every bit of a register vector with a changed bit gets its new cone.
+     - ``make eco2-equiv`` and the revision's equivalence check
+   * - F10
+     - Copying the cones to their leaves rebuilt the free list's check-bit
+       decoders (917 cells), whose nets can't be proved equal over at most
+       24 leaves, and ECO 1's incrementers' sum bits agree with the new sums
+       on random patterns unless a carry reaches them.
+     - high
+     - A layout net stands in where either side reads more than 24 leaves
+       only if both read the same leaves and agree on 2,048 patterns, a
+       quarter of them biased towards 1 and a quarter towards 0, so that long
+       carries are reached; the equivalence check of the result proves it.
+       640 gates are copied.
+     - ``make eco2-equiv`` and the revision's equivalence check (which
+       failed on 92 count bits before the biased patterns)
+   * - F11
+     - Counting the free list's flags and adding them to the counts in one
+       cycle after the wire across the die missed setup by 137.6 ps in the
+       ECO stage.
+     - medium
+     - The configuration block registers the number of flags first, so the
+       counts move one edge later than the flags.
+     - setup in the revision's sign-off
+   * - F12
+     - ECO 1's synthesized netlist names its generated nets as the base
+       revision's synthesis does, but they are other nets, so nets matched
+       there picked unrelated wires of the layout (145 registers wrong).
+     - high
+     - The patch is computed against ECO 1's layout netlist, whose nets are
+       the database's.
+     - ``make eco2-equiv`` and the revision's equivalence check
+   * - F13
+     - A check bit stuck at 0 in free-list bank 3's encoder survived the
+       mutant draw of ECO 2's first sign-off: the bad words are corrected
+       and counted, and only run ``ecc`` read the error counters.
+     - medium
+     - Every run but ``ecc`` reads the link and free-list error counters as
+       0 when it checks the status registers.
+     - the mutants check of the revision's sign-off (run eco2-signoff, 29 of
+       30)

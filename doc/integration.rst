@@ -268,7 +268,14 @@ the placed netlist.
 
 Set ``scan_mode`` to 1 for the whole test. Shift with ``scan_en`` = 1, which
 also opens every clock gate, and the 100 MHz shift clock on both clock ports.
-Capture with ``scan_en`` = 0 on the same ports, as timed by mode ``func``. In
+Capture with ``scan_en`` = 0 on the same ports, one clock at a time: a capture
+cycle pulses ``clk`` or ``ring_clk``, never both, so that no path between the
+two domains is captured at the edge that launches it. Mode ``func`` times each
+domain's own capture paths, and the crossing paths between the domains have
+a whole tester cycle between launch and capture. Mode ``shift`` of revision
+``tomura_qm_900_eco2`` times the two clocks as related at the shift edges,
+hold included. The earlier revisions' mode ``shift`` drops hold between the
+clocks, so there the crossing paths are not timed for hold at those edges. In
 scan mode each reset bypass passes its pin straight to the synchronized reset,
 so the tester must hold ``rst_n`` and ``ring_rst_n`` at 1 from before the
 first shift until after the last capture. The sign-off constraints of mode
@@ -323,6 +330,53 @@ Figure                            Stepping         ECO 1
 ================================  ===============  ===============
 Power at the workload, TT         79.2 mW          79.2 mW
 of it in the memories (estimate)  65.9 mW          as the stepping
+Static IR drop in the block       2.30% (16.1 mV)  2.30% (16.1 mV)
+Left to the chip of the 3%        0.70% (4.9 mV)   0.70% (4.9 mV)
+================================  ===============  ===============
+
+The stepping with functional ECO 2
+----------------------------------
+
+Revision ``tomura_qm_900_eco2`` is ECO 1's revision after a second
+functional ECO on its routed database. It keeps ECO 1's outline, pins, pin
+order, port budgets, clock tree, grid, spare cells and register map, and runs
+``clk`` at 900 MHz (1,111 ps). Plan it exactly as ECO 1, with the differences
+below. Its figures come from run eco2-signoff and the ECO stage (run eco2-1).
+
+Four behaviours change, each described in the interface document:
+
+* Writing the mirror pool size below the number of kept first cells no
+  longer adds shared cells (Admission), so the reserves keep their pointers.
+* A core reset leaves the ring crossing's completion word alone, so a ring
+  request that the core completed before the reset gets its response or not
+  ready, never a hang of the slice's ring node or a mixed answer (Resets).
+* Refused releases and bad free-list words count one each, also when two or
+  more come at one edge (Registers). The counts at 0x0212, 0x0213 and 0x0215
+  move one edge later than in ECO 1.
+* The watermark of a packet whose first cell found no pointer takes the peak
+  of its stored cells alone (Counters).
+
+Timing in mode ``shift`` now includes the paths between ``clk`` and
+``ring_clk`` with hold, since both ports carry the shift clock
+(``constraints/eco2``). The ECO repaired the 56 paths from ``ring_clk`` to
+``clk`` that missed hold there. Capture pulses one clock at a time, as the
+Test section says, which holds for every revision.
+
+Scan keeps its nine chains. The 19 new flops join the ``clk`` chains of the
+flops nearest them: chain 0 holds 1,484 flops, chain 1 1,491, chain 2 1,495,
+chain 3 1,487, chain 4 1,486, chains 5 and 6 1,485, chain 7 1,518 and chain 8
+547, so one load takes 1,518 shift cycles (15.18 us at 100 MHz). Port timing
+is ECO 1's: the change adds no port, and the Liberty views of the revision
+are in ``views/eco2``.
+
+Power and drop at TT with the workload, run eco2-signoff, are ECO 1's to
+0.1 mW and 0.1 mV.
+
+================================  ===============  ===============
+Figure                            ECO 1            ECO 2
+================================  ===============  ===============
+Power at the workload, TT         79.2 mW          79.2 mW
+of it in the memories (estimate)  65.9 mW          65.9 mW
 Static IR drop in the block       2.30% (16.1 mV)  2.30% (16.1 mV)
 Left to the chip of the 3%        0.70% (4.9 mV)   0.70% (4.9 mV)
 ================================  ===============  ===============

@@ -259,8 +259,10 @@ For a first cell sampled at edge *e* for queue *q*, with *n* = ceil(bytes /
   sampled before edge *e*, less the cells dequeued from *q* by requests
   sampled at or before edge *e* - 1. This is exact, including the cells of
   the packet that ended at edge *e* - 1.
-* *F* is the number of free pointers that can be allocated. It lags the
-  allocations and releases by up to 4 cycles.
+* *F* is the number of free pointers that can be allocated. It counts an
+  allocation from edge *t* + 5, where *t* is the edge that sampled the
+  descriptor, and a release from edge *t* + 3, where *t* is the edge that
+  sampled the release, so it lags allocations by 4 cycles and releases by 2.
 * *P* is the mirror pool's size and *M* the number of kept first cells not yet
   released on the mirror lane. *M* may be taken at any edge from *e* - 4 to
   *e* + 2, because the report is decided two cycles after the first cell.
@@ -268,16 +270,21 @@ For a first cell sampled at edge *e* for queue *q*, with *n* = ceil(bytes /
   it. *x* = max(0, *n* - *r*) is the number of the packet's cells beyond it.
 * *V* is the unfilled reserves, the sum over all 64 queues of max(0,
   *R*\ :sub:`q` - *L*\ :sub:`q`). It follows every append, dequeue, reserve
-  write and queue loss, and lags them by up to 8 cycles.
-* The free shared cells are *U* = max(0, *F* - *V* - (*P* - *M*)), the free
-  pointers less those held back for unfilled reserves and for the mirror
-  pool's unused places.
+  write and queue loss, and lags them by 6, 3, 2 and 5 cycles: an append
+  counts from edge *t* + 7 after its descriptor, a dequeue from *t* + 4 after
+  its request, a reserve write from *t* + 3 after the settings register loads,
+  and a queue loss from *t* + 6 after the request that read the bad word.
+* The free shared cells are *U* = max(0, *F* - *V* - max(0, *P* - *M*)), the
+  free pointers less those held back for unfilled reserves and for the mirror
+  pool's unused places. Kept first cells beyond a lowered pool size hold
+  pointers of their own and hold none back. Revisions before
+  ``tomura_qm_900_eco2`` take *P* - *M* with its sign, so there such cells
+  add to *U*.
 * alpha is 2 to the power (code - 3), for the queue's alpha code 0 to 6.
   alpha times *U* is rounded down.
 
-The packet is dropped for exhaustion when *x* > 0 and *U* < *x* + 8, where 8
-covers the cells still in the pipeline and the dequeues that *V* has not yet
-counted. Otherwise it is dropped at the
+The packet is dropped for exhaustion when *x* > 0 and *U* < *x* + 8.
+Otherwise it is dropped at the
 threshold when *L* > *R* and *L* - *R* >= alpha * *U*. Otherwise it is
 admitted. A packet that fits into what is left of its queue's reserve (*x* =
 0) is never dropped for exhaustion. An admitted packet with ``enq_ecn`` = 1
@@ -290,11 +297,18 @@ another packet's allocations or of releases, or within 8 cycles of appends,
 dequeues or a reserve write, can be decided on either count. A testbench must accept either outcome in
 that window.
 
-The exhaustion test keeps the free pointers at or above *V* + (*P* - *M*), so
+The exhaustion test keeps the free pointers at or above *V* + max(0, *P* - *M*), so
 every queue can always fill its reserve, every cell of an admitted packet gets
-a pointer, and the mirror pool always has its cells. A ring write that raises
-a reserve or the pool size, or a double-bit error in a free-list word, can
-leave fewer free pointers than that until cells leave. In that time a cell of
+a pointer, and the mirror pool always has its cells. The margin of 8 covers
+what the lags can leave out of *U*: up to four allocations beyond a reserve
+that *F* has not counted yet and up to three dequeues below a reserve that *V*
+has not counted yet, seven cells in all. An append within a reserve lowers
+*F* two edges before *V*, releases only raise *U*, and the *F* and *M* parts
+of a kept first cell or a mirror release arrive at one edge. A ring write that raises
+a reserve or the pool size, or a double-bit error in a free-list word or in a
+link word, can leave fewer free pointers than that until cells leave. The
+link word's error empties its queue, whose reserve then counts as unfilled
+again, while the lost cells' pointers stay out of the free lists. In that time a cell of
 an admitted packet that finds no free pointer is answered with
 ``ptr_discard`` = 1 and ``ptr_cell`` = 0 and is not stored. It gets no drop
 report, and the other cells of its packet stay admitted, so a later cell is
@@ -302,10 +316,12 @@ stored if a pointer has come free by then. The stored cells keep their own
 ``cell_first`` and ``cell_last``, so a packet that lost its first cell leaves
 its queue with no cell marked first. Counter word 1 is updated only by a
 stored last cell, so a packet whose last cell finds no pointer changes
-neither the marked packets nor the depth watermark. The slice starts a packet's
-peak on its first cell, so a packet whose first cell finds no pointer
-continues the peak that the slice kept from the packets before it, of any
-queue, and its watermark update may take that larger value.
+neither the marked packets nor the depth watermark. A packet's peak starts at
+its first stored cell, so a packet whose first cell finds no pointer updates
+the watermark with the peak of its stored cells alone. Revisions before
+``tomura_qm_900_eco2`` start the peak only on a stored first cell, so there
+such a packet continues the peak that the slice kept from the packets before
+it, of any queue, and its watermark update may take that larger value.
 
 At the ``ptr_`` port a first cell answered this way looks like an unreported
 drop. You tell the two apart by the counters. The packet was admitted, so it
@@ -359,10 +375,14 @@ report either.
 
 The slice takes a descriptor in every cycle and a request in nearly every
 cycle (see the link write queue stall below), also when the buffer is nearly
-full and most queues are paused. The allocator keeps the
-free pointers spread over the four link banks as the buffer fills, so the
-last free cells never collect in one bank, whose single port would then
-serve every link read and write.
+full and most queues are paused. The allocator spreads the free pointers over
+the four link banks as far as the released pointers allow. When the egress
+releases the pointers of one bank only, the free cells collect in that bank,
+and its single port must then serve every link read and every append's link
+write. Its link write queue then stays at six entries or more, and the slice
+takes a request only in cycles without an append. With a descriptor in every
+cycle that is about one request in two (482 requests per 1,000 cycles, with
+``deq_ready`` low in 1,036 of 2,000 cycles, in run rate-probe).
 
 ``deq_ready`` is low while the core is in reset or initializing, when one of
 the four link write queues holds six entries or more, and for one cycle after
@@ -419,7 +439,9 @@ Release
 both lanes take one pointer an edge each. A released pointer is returned to
 its bank's free list and can be given out again a few cycles later. A release
 into a bank that already holds all of its 2,048 pointers is dropped and
-counted as a release error. The buffer block must release every pointer that
+counted as a release error, each one, also when both lanes are refused at one
+edge. Revisions before ``tomura_qm_900_eco2`` count one release error for
+such an edge. The buffer block must release every pointer that
 it was given, once, after its last use: a cell's pointer after the cell has
 been dequeued and read out, and a kept first cell's pointer on the mirror
 lane after the mirror side has read it.
@@ -465,9 +487,10 @@ the value before or after any one update, never a mix. An update whose cell
 was sampled before the read request reached the core, and whose last cycle is
 over, is always included. For an update still in flight the order is free.
 If no cycle free of counter updates comes within 32 cycles of the read
-reaching the core, ``enq_ready`` falls for one cycle to make one. Only
-single-cell packets to changing queues in every cycle can cause that, and
-the directed test ``ring_poll`` measures its cost.
+reaching the core, ``enq_ready`` falls for one cycle to make one. Each stored
+last cell and each dropped first cell makes an update, so single-cell packets
+in every cycle cause that, to one queue or to many, and the directed test
+``ring_poll`` measures its cost.
 
 Configuration ring
 ------------------
@@ -647,7 +670,10 @@ carry 32 bits.
 
 A queue settings write with an alpha code of 7 stores 6. *V* follows every
 reserve write. The counters at 0x0210 to 0x0216 and 0x021A saturate at
-2^32 - 1.
+2^32 - 1. Each event counts once, also when several come at one edge: up to
+four free-list words (one a bank) at 0x0212 and 0x0213, and two releases at
+0x0215. Revisions before ``tomura_qm_900_eco2`` count one for any number of
+free-list words or releases at one edge.
 
 Register 0x021A is present from revision ``tomura_qm_900_eco1`` on. The
 released revisions (``tomura_qm``, ``tomura_qm_900`` and ``tomura_qm_1000``)
@@ -736,7 +762,19 @@ which takes about 260 cycles, after which
 ``enq_ready``, ``deq_ready`` and ``rel_ready`` rise and the status register
 reads 1. The buffer block and the mirror side must discard every pointer that
 they held before the reset and never release it. The ring keeps running,
-and requests for the slice are answered with not ready.
+and requests for the slice are answered with not ready. A request that the
+core completed before the reset gets its response, or not ready, whole.
+
+The core reset leaves the crossing's completion word (tag, status, data and
+its toggle) as it is, because the ring side reads that word without a
+synchronizer. Only the ring reset clears the completion tag and toggle, at
+``clk`` edges when the ring side takes neither. Revisions before
+``tomura_qm_900_eco2`` clear the completion tag and toggle at a core reset.
+There a core reset that takes effect within a few nanoseconds after a
+completion can meet the ``ring_clk`` edge that takes the completion, and
+the ring side may then answer with the previous response's status or data,
+or never answer, so that every later request to the slice is answered with
+busy until a ring reset.
 
 After a core reset the slice is outside a packet. If the reset cut a packet,
 its remaining cells (with ``enq_first`` = 0) are answered with

@@ -75,7 +75,12 @@ synchronizer. The test protocol holds both reset pins high from before the
 first shift until after the last capture, and the mode holds them there by
 case analysis. The integration notes give the protocol.
 
-Capture runs on the functional clocks and is covered by ``func``. Setup is
+Capture pulses one functional clock at a time, so each domain's capture paths
+are covered by ``func`` and no crossing path is captured at the edge that
+launches it. From revision ``tomura_qm_900_eco2`` on, ``shift`` times
+``clk`` and ``ring_clk`` as related clocks, since both ports carry the one
+shift clock, and keeps the crossing exceptions out (``constraints/eco2``).
+Setup is
 timed at SS (0.63 V, 100 C), hold at SS and FF, and power at TT. Each clock
 has 35 ps of setup and 8 ps of hold uncertainty, and cells and nets take a 5%
 derate early and late.
@@ -278,7 +283,8 @@ kept first cells of dropped packets. The queue state keeps the sum of the
 unfilled reserves, which the admission rule holds back from the shared cells
 together with the pool's unused places, so that every queue can always fill
 its reserve. The sum follows each queue update, reserve write and queue loss
-exactly, a cycle after the queue update. The single-port flow cache is read in E0
+exactly, two edges after the queue's length register (the interface document
+gives each lag as the admission test sees it, run lag-probe). The single-port flow cache is read in E0
 and, after a report, written in E2, so it checks one dropped first cell every
 two cycles. Drops beyond that, beyond the pool or suppressed by the window are
 counted as unreported.

@@ -70,3 +70,21 @@ tomura_qm_900_eco1,setup_slack_ns,0.018788
 tomura_qm_900_eco1,synth_cells,55830
 tomura_qm_900_eco1,timed_endpoints,65478
 tomura_qm_900_eco1,wire_length_um,740921
+tomura_qm_900_eco2,bench_cell_latency_cycles,6
+tomura_qm_900_eco2,bench_deq_cells_per_kcycle,1000
+tomura_qm_900_eco2,bench_enq_cells_per_kcycle,1000
+tomura_qm_900_eco2,bench_ptr_latency_cycles,5
+tomura_qm_900_eco2,cell_area_um2,10285.3
+tomura_qm_900_eco2,core_area_um2,56711.2
+tomura_qm_900_eco2,die_area_um2,58862.2
+tomura_qm_900_eco2,eco_cell_share,0.0133345
+tomura_qm_900_eco2,excepted_endpoints,266
+tomura_qm_900_eco2,exceptions,13
+tomura_qm_900_eco2,hold_slack_ns,0.011137
+tomura_qm_900_eco2,max_delays_ns,3.333
+tomura_qm_900_eco2,period_ns,1.111
+tomura_qm_900_eco2,power_mw,79.1922
+tomura_qm_900_eco2,setup_slack_ns,0.018774
+tomura_qm_900_eco2,synth_cells,55305
+tomura_qm_900_eco2,timed_endpoints,65572
+tomura_qm_900_eco2,wire_length_um,755279

@@ -180,6 +180,22 @@ Runs
      - unchanged
      - 0 router, 0 deck
      - 10,089, 10,090 and 10,202
+   * - eco2-1
+     - second functional ECO stage on ECO 1's layout: 19 flops, 640 gates, 180 registers rewired, 1,847 nets rerouted
+     - 4.2 (flow)
+     - 0 (flow)
+     - 12.2 (func), 12.2 (shift, clocks related), flow
+     - unchanged
+     - 0 router
+     - 10,285
+   * - eco2-signoff
+     - whole sign-off of ``tomura_qm_900_eco2`` at 1,111 ps (SIGNOFF PASS)
+     - 18.8
+     - 0
+     - 11.1 (func), 11.1 (shift, clocks related)
+     - unchanged
+     - 0 router, 0 deck
+     - 10,285
 
 For placement runs, slack is at the slow corner with ideal clocks and wires
 estimated from the placement, at 1,156 ps, and hold is at the slow corner
