@@ -476,6 +476,7 @@ eco2-bench: $(ECO2)/rtl/patched.txt $(ECO2)/tb/patched.txt
 .PHONY: eco2-tb eco2-function eco2-bench
 
 # The patch netlist of ECO 2: the cones of its new and changed registers, against ECO 1's layout netlist
+$(ECO1)/$(TOP).v: $(ECO1)/$(TOP).gds ;
 $(ECO2)/patch.tcl: $(call stamps,scripts/eco2_patch.py scripts/eco1_patch.py $(ECO2_SYNTH) $(ECO1)/$(TOP).v)
 	python3 scripts/eco2_patch.py $(ECO2_SYNTH) $(ECO1)/$(TOP).v --lib-dir $(LIB_DIR) -o $@ > $(ECO2)/patch.log; \
 	    status=$$?; grep -v "^eco2_patch: \(new\|changed\|unloaded\) " $(ECO2)/patch.log; exit $$status

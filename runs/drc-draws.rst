@@ -173,3 +173,53 @@ are::
 At about three windows a draw of 45 to 60 minutes, the other 66 would need
 some twenty more draws; they have not been run, and the 66 windows stay
 unchecked.
+
+Functional ECO 2
+----------------
+
+ECO 2 adds 905 cells and reroutes 1,847 nets on ECO 1's layout, which touches
+320 of the 608 windows (``scripts/drc_windows.py --layout
+build/eco2/tomura_qm.def --cells build/eco2/layout/changes.csv --nets
+build/eco2/layout/rerouted.txt``). Beside the draw of run eco2-signoff, the
+``drc`` check ran on further seeds, each in a run of its own (``signoff run
+signoff/tomura_qm_900_eco2.toml --only drc --seed N -j 4 --out
+build/drc/eco2-seedN``, at commit 9e4afb1, layout of run eco2-1). Every draw
+passed with 0 markers; the markers in the rules that stock blocks break too
+are not judged.
+
+=====  ======  =======================  ========
+Seed   Result  Stock-rule markers       Time (s)
+=====  ======  =======================  ========
+21     PASS    78,529 in 16 rules       1,055
+22     PASS    78,764 in 15 rules       1,081
+23     PASS    76,145 in 15 rules       1,183
+24     PASS    73,256 in 16 rules       1,158
+25     PASS    78,318 in 15 rules       1,134
+26     PASS    78,958 in 16 rules       1,142
+=====  ======  =======================  ========
+
+::
+
+    python3 scripts/drc_windows.py eco2-signoff=build/signoff/tomura_qm_900_eco2 \
+        eco2-seed21=build/drc/eco2-seed21 ... eco2-seed26=build/drc/eco2-seed26 \
+        --layout build/eco2/tomura_qm.def --cells build/eco2/layout/changes.csv \
+        --nets build/eco2/layout/rerouted.txt
+
+    eco2-signoff: 122 windows, 122 not reached by the draws listed before it
+    eco2-seed21: 122 windows, 59 not reached by the draws listed before it
+    eco2-seed22: 122 windows, 26 not reached by the draws listed before it
+    eco2-seed23: 122 windows, 23 not reached by the draws listed before it
+    eco2-seed24: 122 windows, 20 not reached by the draws listed before it
+    eco2-seed25: 122 windows, 13 not reached by the draws listed before it
+    eco2-seed26: 122 windows, 5 not reached by the draws listed before it
+    Together: 268 of 608 windows reached, 340 never checked
+    Changed windows: 320 hold one of 905 new cells or a wire of one of 1847 rerouted nets; 186 reached, 134 not reached
+
+The six seeds reached 59, 26, 23, 20, 13 and 5 changed windows beyond the
+draws before them, so 186 of the 320 changed windows are checked and 134 are
+not, most of them in rows 7 to 18 of columns 8 to 15 and 21 to 27. The
+script ends in ``FAIL``. The 134 windows are kept in
+``runs/reports/drc-eco2-not-reached-seed26.txt`` for the next draws, whose
+count can start from that list with ``--not-reached-before``. At the last
+seeds' rate, the rest would need many more draws of about 19 minutes each;
+they have not been run, and the 134 windows stay unchecked.

@@ -82,7 +82,9 @@ Not run here
 The deck ran on its draw of 122 windows. ``scripts/drc_windows.py --layout
 build/eco2/tomura_qm.def --cells build/eco2/layout/changes.csv --nets
 build/eco2/layout/rerouted.txt`` finds 320 windows that hold a new cell or a
-wire of a rerouted net; the draw reached 86 of them (``runs/drc-draws.rst``).
+wire of a rerouted net; this run's draw reached 86 of them, and six seeded
+draws run after it (21 to 26, each with 0 markers) brought that to 186, with
+134 never checked (``runs/drc-draws.rst``).
 The ``rtl`` check rests 1,107 of its 38,746 compare points on 20,000 random
 cycles rather than a proof, as its note says. No release run holds the
 revision.
