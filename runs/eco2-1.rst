@@ -128,6 +128,17 @@ loads, since a removed cell fails the frozen placement check. The supply
 wiring below M8 equals the base layout's (114,264 shapes). ``make
 eco2-targets`` reads 3.4% SLVT and a layout utilization of 54.4%.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+A clean clone at commit bd35a1b, with the Makefile of 8546ad7 (which adds the
+rule that names ECO 1's layout netlist as a product of its stage; without it
+``make eco2`` stopped in an empty tree), ran ``make eco2`` from an empty
+``build/`` in 15 minutes. It wrote the base revision's, the stepping's and ECO
+1's DEFs equal to the released ones byte for byte, and ECO 2's synthesized
+netlist, patch netlist, DEF and netlist equal to this run's (SHA-256 of the
+DEF ``37fea30b831b722a...``, of the netlist ``f448fb0f6c5d7ebd...``).
+
 Not run here
 ------------
 
