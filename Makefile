@@ -313,7 +313,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_eco_share.py tests/test_grade_report.py tests/test_drc_windows.py tests/test_liberty_ports.py tests/test_eco1_report.py
 
 # The test command of continuous integration
-ci: function eco1-bench eco2-bench eco2-cdc-check ci-flow report targets scan-check xcheck eco2-xcheck model-test
+ci: function eco1-bench eco2-bench eco2-cdc-check inject-probe ring-probe ci-flow report targets scan-check xcheck eco2-xcheck model-test
 
 # Cell counts at 64 and 48 queues
 sizing: $(call stamps,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc))
@@ -405,6 +405,55 @@ rate-probe: $(CELL_MODELS) $(ECO2)/rtl/patched.txt
 	$(foreach case,$(RATE_CASES),$(call run_simulation,$(RATE)/$(case)/files.f,$(RATE)/$(case)/sim.log,rate-probe) && grep -q "PROBE PASS" $(RATE)/$(case)/sim.log &&) true
 	grep -h "RESULT" $(foreach case,$(RATE_CASES),$(RATE)/$(case)/sim.log)
 .PHONY: rate-probe
+
+# Injection probe on ECO 2's RTL: a write of an injection register that the core takes near the
+# edge at which the waiting injection is applied, for the link memory and the free list, and the
+# injections that flip nothing, and the cells that a link double-bit error leaves in its queue. The
+# runs that expect each second write to apply, the cell of edge k - 2 to be kept, or a one-bit
+# injection to count nothing, must fail.
+INJECT := $(BUILD)/inject
+inject_files = mkdir -p $(INJECT)/$(1) && printf '%s\n' $(abspath $(ECO2_RTL) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) \
+    $(CELL_MODELS) tests/inject/inject_probe_tb.sv) $(2) > $(INJECT)/$(1)/files.f
+inject-probe: $(CELL_MODELS) $(ECO2)/rtl/patched.txt
+	@$(call inject_files,design,)
+	@$(call inject_files,every_write,+expect=every_write)
+	@$(call inject_files,kept_from_2,+kept_from=-2)
+	@$(call inject_files,control_0,+control_step=0)
+	$(call run_simulation,$(INJECT)/design/files.f,$(INJECT)/design/sim.log,inject-probe) > /dev/null
+	grep -q "PROBE PASS" $(INJECT)/design/sim.log
+	grep -h "offset\|class" $(INJECT)/design/sim.log
+	@echo "inject-probe: running with every_write, which must fail"
+	-$(call run_simulation,$(INJECT)/every_write/files.f,$(INJECT)/every_write/sim.log,inject-probe) > /dev/null
+	! grep -q "PROBE PASS" $(INJECT)/every_write/sim.log
+	grep -m1 "PROBE FAIL" $(INJECT)/every_write/sim.log
+	@echo "inject-probe: running with kept_from=-2, which must fail"
+	-$(call run_simulation,$(INJECT)/kept_from_2/files.f,$(INJECT)/kept_from_2/sim.log,inject-probe) > /dev/null
+	! grep -q "PROBE PASS" $(INJECT)/kept_from_2/sim.log
+	grep -m1 "PROBE FAIL" $(INJECT)/kept_from_2/sim.log
+	@echo "inject-probe: running with control_step=0, which must fail"
+	-$(call run_simulation,$(INJECT)/control_0/files.f,$(INJECT)/control_0/sim.log,inject-probe) > /dev/null
+	! grep -q "PROBE PASS" $(INJECT)/control_0/sim.log
+	grep -m1 "PROBE FAIL" $(INJECT)/control_0/sim.log
+.PHONY: inject-probe
+
+# Ring probe on ECO 2's RTL: the edge from which a request is taken after a response, or answered
+# busy after a busy answer, a data word after a complete frame, and ring_clk held low under traffic.
+# The run that expects a request to be taken from four edges before the response's last word is on
+# ring_out must fail.
+RING_PROBE := $(BUILD)/ring_probe
+ring_probe_files = mkdir -p $(RING_PROBE)/$(1) && printf '%s\n' $(abspath $(ECO2_RTL) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) \
+    $(CELL_MODELS) tests/ring/ring_busy_probe_tb.sv) $(2) > $(RING_PROBE)/$(1)/files.f
+ring-probe: $(CELL_MODELS) $(ECO2)/rtl/patched.txt
+	@$(call ring_probe_files,design,)
+	@$(call ring_probe_files,four_edges,+owed_from=-4)
+	$(call run_simulation,$(RING_PROBE)/design/files.f,$(RING_PROBE)/design/sim.log,ring-probe) > /dev/null
+	grep -q "PROBE PASS" $(RING_PROBE)/design/sim.log
+	grep -h "^frame\|^stopped\|^owed response\|^waiting\|PROBE PASS" $(RING_PROBE)/design/sim.log
+	@echo "ring-probe: running with owed_from=-4, which must fail"
+	-$(call run_simulation,$(RING_PROBE)/four_edges/files.f,$(RING_PROBE)/four_edges/sim.log,ring-probe) > /dev/null
+	! grep -q "PROBE PASS" $(RING_PROBE)/four_edges/sim.log
+	grep -m1 "PROBE FAIL" $(RING_PROBE)/four_edges/sim.log
+.PHONY: ring-probe
 
 # Functional ECO 1 on the stepping: the RTL and bench changes are patches that apply to copies
 # under build/eco1, so that rtl/ and tb/ stay as released
