@@ -19,8 +19,11 @@ edge *e* gives its result in the output register sampled at edge *e* + *n*.
 
 A cell pointer is 13 bits. Bits 12 and 11 select the bank, and bits 10 to 0
 the row. A queue number is 6 bits, port times ``CLASSES`` plus class, with
-``CLASSES`` = 8. A cell holds 1 to 256 bytes. A packet holds at most 64 cells
-(16,383 bytes) and has exactly ceil(bytes / 256) cells.
+``CLASSES`` = 8 (64 queues) in every revision. A slice built with
+``CLASSES`` = 6 has 48 queues: queue numbers 48 to 63 must not be sent,
+``qstat_nonempty`` has 48 bits, and *V* sums 48 queues. A cell holds 1 to 256
+bytes. A packet holds at most 64 cells (16,383 bytes) and has exactly
+ceil(bytes / 256) cells.
 
 Ports
 -----
@@ -187,7 +190,7 @@ Ports
      - 0 for the queue's threshold, 1 for buffer exhaustion
    * - ``qstat_nonempty``
      - out
-     - 64
+     - 8 x ``CLASSES``
      - one bit a queue, set while the queue holds a cell
    * - ``ring_in_valid``, ``ring_in_header``, ``ring_in_data``
      - in
@@ -255,7 +258,7 @@ The decision is taken on the first cell and binds every cell of the packet.
 For a first cell sampled at edge *e* for queue *q*, with *n* = ceil(bytes /
 256) cells:
 
-* *L* is the length of *q*: the cells of *q* admitted from descriptors
+* *L* is the length of *q*: the cells stored in *q* from descriptors
   sampled before edge *e*, less the cells dequeued from *q* by requests
   sampled at or before edge *e* - 1. This is exact, including the cells of
   the packet that ended at edge *e* - 1.
@@ -263,12 +266,15 @@ For a first cell sampled at edge *e* for queue *q*, with *n* = ceil(bytes /
   allocation from edge *t* + 5, where *t* is the edge that sampled the
   descriptor, and a release from edge *t* + 3, where *t* is the edge that
   sampled the release, so it lags allocations by 4 cycles and releases by 2.
+  Each allocation and each release enters *F* on its own edge, so *F*, and
+  register 0x0217 that reads it, need not equal the free pointers of any one
+  moment.
 * *P* is the mirror pool's size and *M* the number of kept first cells not yet
   released on the mirror lane. *M* may be taken at any edge from *e* - 4 to
   *e* + 2, because the report is decided two cycles after the first cell.
 * *R* is the reserve of *q*, and *r* = max(0, *R* - *L*) is what is left of
   it. *x* = max(0, *n* - *r*) is the number of the packet's cells beyond it.
-* *V* is the unfilled reserves, the sum over all 64 queues of max(0,
+* *V* is the unfilled reserves, the sum over all queues of max(0,
   *R*\ :sub:`q` - *L*\ :sub:`q`). It follows every append, dequeue, reserve
   write and queue loss, and lags them by 6, 3, 2 and 5 cycles: an append
   counts from edge *t* + 7 after its descriptor, a dequeue from *t* + 4 after
@@ -506,6 +512,8 @@ header only when its header bit is 1. A header always starts a new frame, and
 a frame that is still open is abandoned, so a request to this slice that lost
 its data word gets no response and changes nothing. A data word outside an
 open frame is forwarded and never decoded, and an idle slot ends a frame.
+A frame closes with its last word, as counted in the Words column below, so a
+data word right after a complete frame is outside a frame and is forwarded.
 After a ring reset no frame is open, so the slice decodes nothing until the
 next header.
 
@@ -563,9 +571,15 @@ unchanged. A response has hops = 0 and the request's tag and address.
 The slice puts each response into the first run of idle slots, in the
 outgoing stream, that is as long as the response. The controller leaves such
 a run behind every request and keeps at most one request outstanding per
-slice. A request that arrives while the slice still owes a response is
-answered with busy. At most one busy answer waits at a time, and a further
-request in that time is dropped.
+slice. The slice owes a response from the request until the response's last
+word enters the node's output stage, at the ring edge before that word is on
+``ring_out``. A request whose last word comes in before that edge is answered
+with busy, and one whose last word comes in at that edge or later is taken. A
+busy answer takes the slot of its request's last word, unless a response is
+going out then; only in that case does it wait, and at most one waits at a
+time. A further request whose last word comes in at most one edge before the
+waiting busy word enters the output stage is answered with busy too, and an
+earlier one is dropped.
 
 Requests cross into ``clk`` one at a time. A write takes effect in ``clk``
 before its write done leaves. A request that reaches the core while it is in
@@ -661,7 +675,7 @@ carry 32 bits.
    * - 0x0219
      - RO
      - unfilled reserves *V* [19:0]
-     - 1024
+     - 1024 (768 with ``CLASSES`` = 6)
    * - 0x021A
      - RO
      - cells of admitted packets discarded for want of a free pointer
@@ -675,15 +689,29 @@ four free-list words (one a bank) at 0x0212 and 0x0213, and two releases at
 0x0215. Revisions before ``tomura_qm_900_eco2`` count one for any number of
 free-list words or releases at one edge.
 
+With ``CLASSES`` = 6 the registers of queues 48 to 63 (0x0030 to 0x003F,
+0x00B0 to 0x00BF, 0x0130 to 0x013F and 0x0170 to 0x017F) are absent, and a
+read or write of one is answered with the address error.
+
 Register 0x021A is present from revision ``tomura_qm_900_eco1`` on. The
 released revisions (``tomura_qm``, ``tomura_qm_900`` and ``tomura_qm_1000``)
 do not have it and answer a read of 0x021A with an address error.
 
 Error injection flips the enabled bits, counted over the whole stored word
 (data and check bits, 0 to 38 for a link word and 0 to 121 for a free-list
-word), on the next write to that memory, and then clears its enables. One
-enabled bit gives a single-bit error, which is corrected and counted. Two give
-a double-bit error, which is counted and logged.
+word), in the next word written to that memory, and then clears its enables.
+A link word is written for each cell appended behind another, so a cell
+appended to an empty queue leaves the injection waiting. The error is counted
+when the flipped word is read: one flipped bit is corrected and counted, two
+are counted and logged. Two enables that name the same bit flip nothing, and a
+bit number beyond the stored word (39 to 63 for a link word, 122 to 127 for a
+free-list word) changes no data or check bit, so nothing is counted. A write
+to the register replaces an injection that is still waiting. A write that the
+core takes at the edge at which the waiting injection is applied is cleared
+unapplied, and one taken at the next edge keeps its enables set but is never
+applied, until the register is written with both enables 0 or the core is
+reset. So write the register again only after a read shows its enables
+cleared.
 
 Errors
 ------
@@ -693,11 +721,12 @@ counted, and traffic goes on unchanged apart from the replay cycle described
 under Dequeue.
 
 A double-bit error in a link word read for a dequeue is counted and logged.
-The cell whose request read it is delivered normally. The rest of that queue
-is lost: the queue becomes empty two cycles after the bad read, its later
-requests get ``cell_none`` = 1 until new cells arrive, a cell appended to it
-in the cycle after the bad read is lost with the rest, and the pointers of the lost cells stay out of the
-free lists until the next core reset.
+For the request sampled at edge *k* whose link read finds the error, its cell
+is delivered normally. The cells of that queue from descriptors sampled at
+edge *k* - 2 or before are lost, and their pointers stay out of the free lists
+until the next core reset. The cells from edge *k* - 1 on are kept and are
+seen from their edge *e* + 4 as usual, and until then the queue's requests
+get ``cell_none`` = 1.
 
 A double-bit error in a free-list word is counted and logged, and the word's
 pointers are lost until the next core reset. *F* falls by their number. Cells
@@ -737,7 +766,7 @@ Meeting on one resource
    * - ring counter read during an update of that queue's word
      - the value before or after the update, never a mix (see Counters)
    * - two dropped first cells in consecutive cycles
-     - at most the first is reported
+     - the second is not reported if the first was
    * - a report while *M* = *P*
      - counted as unreported
 
@@ -780,6 +809,9 @@ After a core reset the slice is outside a packet. If the reset cut a packet,
 its remaining cells (with ``enq_first`` = 0) are answered with
 ``ptr_discard`` = 1 and change no queue, as is every descriptor until one
 with ``enq_first`` = 1 arrives.
+
+``ring_clk`` may be stopped while ``ring_rst_n`` is high and no request is
+outstanding. Traffic goes on, and the ring works again when the clock returns.
 
 A ring reset alone leaves the queues and the registers as they are, and
 traffic goes on. The ring node drops what it holds. A request that was
