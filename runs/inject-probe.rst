@@ -2,7 +2,8 @@ inject-probe: error injection and a link double-bit error at the ports
 ======================================================================
 
 Run inject-probe is ``make inject-probe`` (``tests/inject/inject_probe_tb.sv``)
-at commit 6bd737f, on the RTL of ``tomura_qm_900_eco2`` (the same since commit
+at commit 6bd737f (repeated with the same lines by continuous integration's
+clean run of commit 59d00a5), on the RTL of ``tomura_qm_900_eco2`` (the same since commit
 9206666), at 1,111 ps with ``ring_clk`` at 2,222 ps. The probe drives the
 slice's ports and reads, through monitors inside the design, the edge at
 which an injection is applied and the edge at which the core takes a ring
@@ -81,10 +82,10 @@ to *k* + 2, and requests from *k*::
 
     link double: request at edge k + 1 gets cell_none
     link double: request at edge k + 2 gets cell_none
-    link double: request at edge k + 4 gets 0x276
-    link double: request at edge k + 5 gets 0x289
-    link double: request at edge k + 6 gets 0x288
-    link double: request at edge k = 16663; descriptors at edges k -6 to k + 2; 1 more cells drained
+    link double: request at edge k + 4 gets 0x288
+    link double: request at edge k + 5 gets 0x287
+    link double: request at edge k + 6 gets 0x286
+    link double: request at edge k = 16831; descriptors at edges k -6 to k + 2; 1 more cells drained
     link double: X1 delivered at k; the cells from edge k -1 on kept, the earlier ones lost; one double-bit error counted
 
 The request of edge *k* gets X1; X2, X3 and the cells of edges *k* - 6 to
@@ -99,5 +100,5 @@ The same make target runs the probe three more times with a wrong
 expectation, and each must fail::
 
     +expect=every_write   PROBE FAIL at cycle 4500: offset 7: second write not applied at the next write
-    +kept_from=-2         PROBE FAIL at cycle 16702: request at edge k + 2 got -1, expected 631
-    +control_step=0       PROBE FAIL at cycle 16529: injection 0x0045 counted 1 corrected and 0 double, expected 0 and 0
+    +kept_from=-2         PROBE FAIL at cycle 16870: request at edge k + 2 got -1, expected 649
+    +control_step=0       PROBE FAIL at cycle 16697: injection 0x0045 counted 1 corrected and 0 double, expected 0 and 0
