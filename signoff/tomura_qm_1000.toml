@@ -82,4 +82,4 @@ reason = "request and acknowledge toggles of the ring handshake, the core's read
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_cdc.hold_write", "u_ring_cdc.hold_addr", "u_ring_cdc.hold_data", "u_ring_cdc.request_tag", "u_ring_cdc.ack_tag", "u_ring_cdc.ack_status", "u_ring_cdc.ack_data"]
-reason = "request and completion words held stable from before their toggle changes until the other side has taken them"
+reason = "request and completion words held stable from before their toggle changes until the other side has taken them, except at a core reset, which clears the completion tag and toggle at a clk edge outside the handshake: a listed fault of this revision, which ECO 2 mends"
