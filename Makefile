@@ -112,6 +112,7 @@ eco: $(ECO)/$(TOP).gds
 GRADE := $(BUILD)/eco1000
 ECO1 := $(BUILD)/eco1
 ECO2 := $(BUILD)/eco2
+ECO3 := $(BUILD)/eco3
 GRADE_ROUNDS := 1 2 3
 GRADE_LAST := $(lastword $(GRADE_ROUNDS))
 GRADE_COMMON := eco/grade.tcl eco/grade_round.tcl tools/hold_repair.tcl flow/eco.tcl scripts/eco_share.py $(PLACE_LOAD)
@@ -198,6 +199,8 @@ views-eco1: $(ECO1)/$(TOP).gds
 	$(call write_views,$(ECO1)/$(TOP).odb,$(BUILD)/views_eco1,VIEW_CLK_PERIOD=1111,$(ECO1)/$(TOP).gds)
 views-eco2: $(ECO2)/$(TOP).gds
 	$(call write_views,$(ECO2)/$(TOP).odb,$(BUILD)/views_eco2,VIEW_CLK_PERIOD=1111 VIEW_SDC_DIR=constraints/eco2,$(ECO2)/$(TOP).gds)
+views-eco3: $(ECO3)/$(TOP).gds
+	$(call write_views,$(ECO3)/$(TOP).odb,$(BUILD)/views_eco3,VIEW_CLK_PERIOD=1111 VIEW_SDC_DIR=constraints/eco2,$(ECO3)/$(TOP).gds)
 view-corner:
 	$(call run_layout,flow/views.tcl,$(VIEW_DIR)/views_$(VIEW_CORNER).log)
 	tail -1 $(VIEW_DIR)/views_$(VIEW_CORNER).log
@@ -206,7 +209,7 @@ view-constraints:
 	tail -1 $(VIEW_DIR)/constraints_$(VIEW_MODE).log
 
 # Copy the built LEF and Liberty of the revisions into views/, where sign-off holds them to each new build
-views-update: views views-900 views-1000 views-eco1 views-eco2
+views-update: views views-900 views-1000 views-eco1 views-eco2 views-eco3
 	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_*.lib views/base/
 	cp $(BUILD)/views900/$(TOP).lef $(BUILD)/views900/$(TOP)_*.lib views/stepping/
 	mkdir -p views/grade views/eco1
@@ -215,6 +218,8 @@ views-update: views views-900 views-1000 views-eco1 views-eco2
 	cp $(ECO1_LAYOUT)/spares.csv views/eco1/spare_cells.csv
 	mkdir -p views/eco2
 	cp $(BUILD)/views_eco2/$(TOP).lef $(BUILD)/views_eco2/$(TOP)_*.lib views/eco2/
+	mkdir -p views/eco3
+	cp $(BUILD)/views_eco3/$(TOP).lef $(BUILD)/views_eco3/$(TOP)_*.lib views/eco3/
 
 # Clock skew and insertion delay at the port registers, after the tree and on the routed block
 clock-report: $(FLOW)/9_cts.odb
@@ -228,15 +233,16 @@ clock-report-routed: route-targets
 
 # Whole sign-off of the routed block, after the project's own checks. The run
 # writes to its own folder, which it empties first.
-# The stepping's, the grade's and the ECO's sign-offs follow even when one before fails, so that all
-# four verdicts are on record. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
+# The other revisions' sign-offs follow even when one before fails, so that every verdict is on
+# record. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 signoff: $(FINAL)/$(TOP).gds
 	$(MAKE) report clock-report targets route-targets clock-report-routed exception-report scan-check xcheck views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP); base=$$?; \
 	    $(MAKE) signoff-900; stepping=$$?; \
 	    $(MAKE) signoff-1000; grade=$$?; \
 	    $(MAKE) signoff-eco1; eco1=$$?; \
-	    $(MAKE) signoff-eco2; eco2=$$?; exit $$((base || stepping || grade || eco1 || eco2))
+	    $(MAKE) signoff-eco2; eco2=$$?; \
+	    $(MAKE) signoff-eco3; eco3=$$?; exit $$((base || stepping || grade || eco1 || eco2 || eco3))
 
 signoff-900: $(ECO)/$(TOP).gds
 	$(MAKE) eco-equiv eco-targets views-900
@@ -313,7 +319,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model tests/test_check_targets.py tests/test_eco_report.py tests/test_eco_share.py tests/test_grade_report.py tests/test_drc_windows.py tests/test_liberty_ports.py tests/test_eco1_report.py
 
 # The test command of continuous integration
-ci: function eco1-bench eco2-bench eco2-cdc-check inject-probe ring-probe ci-flow report targets scan-check xcheck eco2-xcheck model-test
+ci: function eco1-bench eco2-bench eco3-bench eco3-inject-write-eco2 eco2-cdc-check inject-probe ring-probe ci-flow report targets scan-check xcheck eco2-xcheck eco3-xcheck model-test
 
 # Cell counts at 64 and 48 queues
 sizing: $(call stamps,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc))
@@ -358,6 +364,13 @@ eco2-xcheck: $(CELL_MODELS) $(ECO2)/rtl/patched.txt
 	$(call run_simulation,$(XCHECK)/eco2/files.f,$(XCHECK)/eco2/sim.log,eco2-xcheck)
 	@echo "eco2-xcheck: PASS, no unknown control output of ECO 2's RTL after reset"
 .PHONY: eco2-xcheck
+
+# The same check on ECO 3's RTL
+eco3-xcheck: $(CELL_MODELS) $(ECO3)/rtl/patched.txt
+	@mkdir -p $(XCHECK)/eco3 && printf '%s\n' $(abspath $(CELL_MODELS) $(ECO3_RTL) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) tests/xcheck/xcheck_tb.sv) > $(XCHECK)/eco3/files.f
+	$(call run_simulation,$(XCHECK)/eco3/files.f,$(XCHECK)/eco3/sim.log,eco3-xcheck)
+	@echo "eco3-xcheck: PASS, no unknown control output of ECO 3's RTL after reset"
+.PHONY: eco3-xcheck
 
 # The ring crossing's completion word check (tb/qm_ring_cdc_check.sv of ECO 2's bench) reads
 # signals inside the design, so it is bound into RTL runs of the bench here and not in sign-off.
@@ -406,26 +419,26 @@ rate-probe: $(CELL_MODELS) $(ECO2)/rtl/patched.txt
 	grep -h "RESULT" $(foreach case,$(RATE_CASES),$(RATE)/$(case)/sim.log)
 .PHONY: rate-probe
 
-# Injection probe on ECO 2's RTL: a write of an injection register that the core takes near the
+# Injection probe on ECO 3's RTL: a write of an injection register that the core takes near the
 # edge at which the waiting injection is applied, for the link memory and the free list, and the
 # injections that flip nothing, and the cells that a link double-bit error leaves in its queue. The
-# runs that expect each second write to apply, the cell of edge k - 2 to be kept, or a one-bit
-# injection to count nothing, must fail.
+# run on ECO 2's RTL, which loses such a write, and the runs that expect the cell of edge k - 2 to
+# be kept or a one-bit injection to count nothing, must fail.
 INJECT := $(BUILD)/inject
-inject_files = mkdir -p $(INJECT)/$(1) && printf '%s\n' $(abspath $(ECO2_RTL) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) \
+inject_files = mkdir -p $(INJECT)/$(1) && printf '%s\n' $(abspath $(3) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) \
     $(CELL_MODELS) tests/inject/inject_probe_tb.sv) $(2) > $(INJECT)/$(1)/files.f
-inject-probe: $(CELL_MODELS) $(ECO2)/rtl/patched.txt
-	@$(call inject_files,design,)
-	@$(call inject_files,every_write,+expect=every_write)
-	@$(call inject_files,kept_from_2,+kept_from=-2)
-	@$(call inject_files,control_0,+control_step=0)
+inject-probe: $(CELL_MODELS) $(ECO3)/rtl/patched.txt $(ECO2)/rtl/patched.txt
+	@$(call inject_files,design,,$(ECO3_RTL))
+	@$(call inject_files,eco2,,$(ECO2_RTL))
+	@$(call inject_files,kept_from_2,+kept_from=-2,$(ECO3_RTL))
+	@$(call inject_files,control_0,+control_step=0,$(ECO3_RTL))
 	$(call run_simulation,$(INJECT)/design/files.f,$(INJECT)/design/sim.log,inject-probe) > /dev/null
 	grep -q "PROBE PASS" $(INJECT)/design/sim.log
 	grep -h "offset\|class" $(INJECT)/design/sim.log
-	@echo "inject-probe: running with every_write, which must fail"
-	-$(call run_simulation,$(INJECT)/every_write/files.f,$(INJECT)/every_write/sim.log,inject-probe) > /dev/null
-	! grep -q "PROBE PASS" $(INJECT)/every_write/sim.log
-	grep -m1 "PROBE FAIL" $(INJECT)/every_write/sim.log
+	@echo "inject-probe: running on ECO 2's RTL, which must fail"
+	-$(call run_simulation,$(INJECT)/eco2/files.f,$(INJECT)/eco2/sim.log,inject-probe) > /dev/null
+	! grep -q "PROBE PASS" $(INJECT)/eco2/sim.log
+	grep -m1 "PROBE FAIL" $(INJECT)/eco2/sim.log
 	@echo "inject-probe: running with kept_from=-2, which must fail"
 	-$(call run_simulation,$(INJECT)/kept_from_2/files.f,$(INJECT)/kept_from_2/sim.log,inject-probe) > /dev/null
 	! grep -q "PROBE PASS" $(INJECT)/kept_from_2/sim.log
@@ -583,6 +596,111 @@ eco2-exception-mode:
 	$(call run_layout,scripts/exception_report.tcl,$(ECO2)/exceptions_$(EXCEPTION_MODE).txt)
 	sed -n '/^Exceptions/,/^Hold WNS/p' $(ECO2)/exceptions_$(EXCEPTION_MODE).txt
 .PHONY: eco2-equiv eco2-targets eco2-scan-check eco2-report views-eco2 signoff-eco2 eco2-exception-report eco2-exception-mode
+
+# Functional ECO 3 on ECO 2's layout: its RTL and bench patches apply on top of ECO 2's
+ECO3_RTL := $(patsubst rtl/%,$(ECO3)/rtl/%,$(RTL))
+$(ECO3)/rtl/patched.txt: $(call stamps,$(RTL) eco/rtl.patch eco/rtl2.patch eco/rtl3.patch)
+	rm -rf $(ECO3)/rtl && mkdir -p $(ECO3)/rtl
+	cp $(RTL) $(ECO3)/rtl/
+	patch -s -p1 -d $(ECO3) < eco/rtl.patch
+	patch -s -p1 -d $(ECO3) < eco/rtl2.patch
+	patch -s -p1 -d $(ECO3) < eco/rtl3.patch
+	cd $(ECO3) && sha256sum rtl/*.sv > rtl/patched.txt
+$(ECO3_RTL): $(ECO3)/rtl/patched.txt ;
+eco3-rtl: $(ECO3)/rtl/patched.txt
+
+ECO3_SYNTH := $(ECO3)/synth/$(TOP).v
+$(ECO3_SYNTH): $(call stamps,$(ECO3_RTL) tools/synth.tcl $(wildcard constraints/*.sdc)) $(STAMPS)/synth.config
+	$(call run_synthesis,$(ECO3)/synth,CLASSES=$(CLASSES),$(ECO3_RTL))
+eco3-synth: $(ECO3_SYNTH)
+.PHONY: eco3-rtl eco3-synth
+
+ECO3_TB := $(patsubst tb/%,$(ECO3)/tb/%,$(TB))
+$(ECO3)/tb/patched.txt: $(call stamps,$(TB) eco/tb.patch eco/tb2.patch eco/tb3.patch)
+	rm -rf $(ECO3)/tb && mkdir -p $(ECO3)/tb
+	cp $(TB) $(ECO3)/tb/
+	patch -s -p1 -d $(ECO3) < eco/tb.patch
+	patch -s -p1 -d $(ECO3) < eco/tb2.patch
+	patch -s -p1 -d $(ECO3) < eco/tb3.patch
+	cd $(ECO3) && sha256sum tb/*.sv > tb/patched.txt
+$(ECO3_TB): $(ECO3)/tb/patched.txt ;
+eco3-tb: $(ECO3)/tb/patched.txt
+eco3-function: $(ECO3)/rtl/patched.txt $(ECO3)/tb/patched.txt
+	signoff run signoff/$(TOP)_900_eco3.toml --only design,bench,coverage,mutants --out $(BUILD)/ci/function_eco3
+eco3-bench: $(ECO3)/rtl/patched.txt $(ECO3)/tb/patched.txt
+	signoff run signoff/$(TOP)_900_eco3.toml --only design,bench --out $(BUILD)/ci/bench_eco3
+.PHONY: eco3-tb eco3-function eco3-bench
+
+# Run ecc of ECO 3's bench on ECO 2's RTL, which must fail in its injection-write part
+INJECT_WRITE := $(BUILD)/inject_write
+eco3-inject-write-eco2: $(CELL_MODELS) $(ECO2)/rtl/patched.txt $(ECO3)/tb/patched.txt
+	@mkdir -p $(INJECT_WRITE) && printf '%s\n' $(abspath $(ECO2_RTL) $(wildcard rtl/models/*.sv rtl/models/cells/*.sv) \
+	    $(CELL_MODELS) $(ECO3)/tb/qm_tb_pkg.sv $(ECO3)/tb/tomura_qm_tb.sv) +test=ecc +period_ns=1.111 > $(INJECT_WRITE)/files.f
+	@echo "eco3-inject-write-eco2: running run ecc of ECO 3's bench on ECO 2's RTL, which must fail"
+	-$(call run_simulation,$(INJECT_WRITE)/files.f,$(INJECT_WRITE)/sim.log,eco3-inject-write-eco2,tomura_qm_tb) > /dev/null
+	! grep -q "BENCH PASS" $(INJECT_WRITE)/sim.log
+	grep -m1 "BENCH FAIL ecc: writes answered with write done were not applied" $(INJECT_WRITE)/sim.log
+.PHONY: eco3-inject-write-eco2
+
+# The patch netlist of ECO 3: the cones of its changed registers, against ECO 2's layout netlist
+$(ECO2)/$(TOP).v: $(ECO2)/$(TOP).gds ;
+$(ECO3)/patch.tcl: $(call stamps,scripts/eco3_patch.py scripts/eco2_patch.py scripts/eco1_patch.py $(ECO3_SYNTH) $(ECO2)/$(TOP).v)
+	python3 scripts/eco3_patch.py $(ECO3_SYNTH) $(ECO2)/$(TOP).v --lib-dir $(LIB_DIR) -o $@ > $(ECO3)/patch.log; \
+	    status=$$?; cat $(ECO3)/patch.log; exit $$status
+
+# The ECO stage on ECO 2's routed database
+ECO3_LAYOUT := $(ECO3)/layout
+$(ECO3_LAYOUT)/$(TOP).odb: $(call stamps,eco/eco3.tcl eco/functional.tcl eco/grade.tcl tools/hold_repair.tcl flow/eco.tcl flow/scan.tcl $(PLACE_LOAD) $(wildcard constraints/eco2/*.sdc) $(ECO3)/patch.tcl $(ECO2)/$(TOP).odb $(GRADE)/base_supply.txt)
+	$(call run_layout,eco/eco3.tcl,$(LOGS)/17_eco3.log)
+	grep -h "^Before:\|^After\|^ECO\|^New paths\|^Crossing paths\|^Supply wiring" $(LOGS)/17_eco3.log
+$(ECO3)/$(TOP).gds: $(call stamps,scripts/merge_gds.py $(ECO3_LAYOUT)/$(TOP).odb)
+	cp $(ECO3_LAYOUT)/$(TOP).odb $(ECO3_LAYOUT)/$(TOP).def $(ECO3_LAYOUT)/$(TOP).v $(ECO3)/
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO3)/$(TOP).def -rd gds_file=$@ > $(LOGS)/17_gds.log 2>&1 || { tail -20 $(LOGS)/17_gds.log; exit 1; }
+	tail -1 $(LOGS)/17_gds.log
+eco3: $(ECO3)/$(TOP).gds
+$(ECO3)/$(TOP).odb: $(ECO3)/$(TOP).gds ;
+.PHONY: eco3
+
+# Equivalence of ECO 3's netlist with its RTL's synthesized netlist, its targets, chains and share
+eco3-equiv: $(ECO3)/$(TOP).gds
+	$(call run_equivalence,$(ECO3)/$(TOP).v,$(ECO3_SYNTH),eco3/equiv)
+eco3-targets: export REPORT_DB := $(ECO3)/$(TOP).odb
+eco3-targets: export REPORT_CLK_PERIOD := 1111
+eco3-targets: $(ECO3)/$(TOP).gds
+	$(call run_layout,scripts/report_place.tcl,$(ECO3)/report.txt)
+	python3 scripts/check_targets.py $(ECO3)/report.txt --sizing $(FLOW)/sizing.txt
+eco3-scan-check: $(ECO3)/$(TOP).gds $(NETLIST_MODELS)
+	python3 tests/scan/chains.py $(ECO3)/$(TOP).v $(SCAN)/eco3 $(addprefix --file ,$(SCAN_SOURCES))
+	$(call run_simulation,$(SCAN)/eco3/files.f,$(SCAN)/eco3/sim.log,scan-check)
+	@echo "eco3-scan-check: PASS, every chain of the ECO's netlist shifts its pattern"
+eco3-report: $(ECO3)/$(TOP).gds
+	python3 scripts/eco_share.py $(ECO2)/$(TOP).def $(ECO3)/$(TOP).def --stop 0.03 --list $(ECO3)/share.csv > $(ECO3)/share.txt; \
+	    status=$$?; cat $(ECO3)/share.txt; test $$status -eq 0
+	python3 scripts/eco_share.py $(ECO)/$(TOP).def $(ECO3)/$(TOP).def --stop 0.03 --list $(ECO3)/share_all.csv > $(ECO3)/share_all.txt; \
+	    status=$$?; cat $(ECO3)/share_all.txt; test $$status -eq 0
+	{ echo "# Generated by make eco3-report from the ECO stage's log, its share counts and its list of changed cells"; \
+	    grep -h "^Before\|^After\|^ECO\|^New paths\|^Crossing paths\|^Supply wiring\|^Electrical" $(LOGS)/17_eco3.log; \
+	    echo "Share from ECO 2's layout: $$(grep -h '^Cumulative' $(ECO3)/share.txt)"; \
+	    echo "Share from the stepping's layout, with ECO 1 and ECO 2: $$(grep -h '^Cumulative' $(ECO3)/share_all.txt)"; \
+	    echo "Rerouted nets: $$(wc -l < $(ECO3_LAYOUT)/rerouted.txt)"; \
+	    echo "Instances:"; cat $(ECO3_LAYOUT)/changes.csv; } > $(ECO3)/eco3_report.txt
+	sed -n '1,/^Instances/p' $(ECO3)/eco3_report.txt
+	python3 scripts/layout_image.py $(ECO3)/$(TOP).def $(ECO3)/layout.png
+signoff-eco3: $(ECO3)/$(TOP).gds $(ECO3)/rtl/patched.txt $(ECO3)/tb/patched.txt
+	$(MAKE) eco3-equiv eco3-targets eco3-scan-check eco3-report eco3-exception-report views-eco3
+	signoff run signoff/$(TOP)_900_eco3.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_900_eco3
+# Timing exceptions of ECO 3's layout by endpoint in both modes, from ECO 2's constraints
+eco3-exception-report: $(ECO3)/$(TOP).gds
+	$(MAKE) eco3-exception-mode EXCEPTION_MODE=func
+	$(MAKE) eco3-exception-mode EXCEPTION_MODE=shift
+eco3-exception-mode: export REPORT_DB := $(ECO3)/$(TOP).odb
+eco3-exception-mode: export REPORT_MODE = $(EXCEPTION_MODE)
+eco3-exception-mode: export REPORT_SDC_DIR := constraints/eco2
+eco3-exception-mode: export REPORT_CLK_PERIOD := 1111
+eco3-exception-mode:
+	$(call run_layout,scripts/exception_report.tcl,$(ECO3)/exceptions_$(EXCEPTION_MODE).txt)
+	sed -n '/^Exceptions/,/^Hold WNS/p' $(ECO3)/exceptions_$(EXCEPTION_MODE).txt
+.PHONY: eco3-equiv eco3-targets eco3-scan-check eco3-report views-eco3 signoff-eco3 eco3-exception-report eco3-exception-mode
 
 # The patch netlist: the new registers' cones and the read-data select, from both synthesized netlists
 $(ECO1)/patch.tcl: $(call stamps,scripts/eco1_patch.py $(ECO1_SYNTH) $(SYNTH_NETLIST))

@@ -53,7 +53,7 @@ def test_exhaustion_margin_counts_pipeline_and_mirror_pool():
     assert qm.decide(free=21, unfilled=0, **rule(16, cells=3, mirrored=6)) == qm.ADMIT
 
 
-@pytest.mark.parametrize("revision, outcome", [(qm.ECO2, qm.EXHAUSTION), (qm.ECO1, qm.ADMIT)])
+@pytest.mark.parametrize("revision, outcome", [(qm.ECO3, qm.EXHAUSTION), (qm.ECO2, qm.EXHAUSTION), (qm.ECO1, qm.ADMIT)])
 def test_kept_cells_beyond_pool_size_hold_back_nothing(revision, outcome):
     # P = 0 and M = 16: U is 48 - 40 = 8, where the earlier revisions take 48 - 40 + 16
     assert qm.free_shared(48, 40, 0, 16, qm.ECO2) == 8
@@ -397,7 +397,7 @@ def test_two_release_errors_at_one_edge_count_two():
     assert model.free_count() == 8192
 
 
-@pytest.mark.parametrize("revision, shared_admitted, starved", [(qm.ECO2, 0, 0), (qm.ECO1, 16, 8)])
+@pytest.mark.parametrize("revision, shared_admitted, starved", [(qm.ECO3, 0, 0), (qm.ECO2, 0, 0), (qm.ECO1, 16, 8)])
 def test_lowered_pool_leaves_reserve_pointers_to_reserve(revision, shared_admitted, starved):
     # 48 free pointers, a reserve of 40 unfilled, 16 kept cells and the pool size lowered to 0
     model = qm.Slice(revision)

@@ -31,7 +31,7 @@ def alpha_times(code, shared):
 
 def pool_unused(pool, mirrored, revision):
     # Revisions before ECO 2 take P - M signed, so kept cells beyond the pool size add to U.
-    if revision == ECO2:
+    if revision in (ECO2, ECO3):
         return max(0, pool - mirrored)
     return pool - mirrored
 
@@ -120,7 +120,8 @@ FIXED_REGISTERS = {
 RELEASED = ("tomura_qm", "tomura_qm_900", "tomura_qm_1000")
 ECO1 = "tomura_qm_900_eco1"
 ECO2 = "tomura_qm_900_eco2"
-REVISIONS = RELEASED + (ECO1, ECO2)
+ECO3 = "tomura_qm_900_eco3"
+REVISIONS = RELEASED + (ECO1, ECO2, ECO3)
 ECO1_REGISTERS = {
     0x021A: ("starved_cells", "RO", 0, MASK32),
 }
@@ -133,7 +134,7 @@ def check_revision(revision):
 
 def fixed_registers(revision):
     check_revision(revision)
-    if revision in (ECO1, ECO2):
+    if revision in (ECO1, ECO2, ECO3):
         return {**FIXED_REGISTERS, **ECO1_REGISTERS}
     return FIXED_REGISTERS
 

@@ -8,15 +8,11 @@
 // releases into bank 0 for the free list) is started a number of cycles
 // later, stepped by one from trial to trial, from either clk edge of a ring
 // cycle. Monitors take the edge A at which the first injection is applied and
-// the edge W at which the core takes the second write, and the trial is
-// sorted by W - A:
-//   replaced  W < A      the second value is applied at A
-//   both      W > A + 1  the first is applied at A, the second at the next write
-//   cleared   W = A      the second write is cleared unapplied
-//   stuck     W = A + 1  the second write stays enabled and is never applied
-// The run fails if a trial ends otherwise than its class says, or if a class
-// is never reached. With +expect=every_write, a second write is expected to
-// apply in every class, which must fail.
+// the edge W at which the core takes the second write. A trial with W < A must
+// apply the second value at A, and every other trial must apply the first value
+// at A and the second at the next write, with the enables clear after it. The
+// trials are sorted by W - A into four classes (below 0, 0, 1 and above 1), and
+// the run fails if a trial ends otherwise or if a class is never reached.
 //
 // Part 2, link memory only: a link injection stays waiting through an append
 // to an empty queue; injections whose bits cancel or lie beyond the 39-bit
@@ -104,14 +100,12 @@ module tb;
     .ring_out_valid(ring_out_valid), .ring_out_header(ring_out_header), .ring_out_data(ring_out_data)
   );
 
-  string expect_mode = "design";
   // first descriptor edge, from the request's edge k, whose cell survives a link double-bit error
   int    kept_from = -1;
   // corrected words expected from the one-bit control case (1; a run with 0 must fail)
   int    control_step = 1;
 
   initial begin
-    void'($value$plusargs("expect=%s", expect_mode));
     void'($value$plusargs("kept_from=%d", kept_from));
     void'($value$plusargs("control_step=%d", control_step));
     forever begin
@@ -371,10 +365,10 @@ module tb;
     second_applied = applied_edge.size() == 1 && applied_bits[0] == 2;
     ring_read(inject_address, second_read);
 
-    if (delta < 0) kind = "replaced";
-    else if (delta == 0) kind = "cleared";
-    else if (delta == 1) kind = "stuck";
-    else kind = "both";
+    if (delta < 0) kind = "before";
+    else if (delta == 0) kind = "at";
+    else if (delta == 1) kind = "next";
+    else kind = "after";
     reached[kind] = 1;
 
     seen = $sformatf("applied bits 0x%0h at A, register 0x%04h after, %s at the next write, register 0x%04h after it",
@@ -383,25 +377,14 @@ module tb;
                      second_read[15:0] & field_mask);
     $display("[%0d] %s offset %0d phase %0d: W - A = %0d, %s: %s", cyc, memory == 0 ? "link" : "free", offset, phase, delta, kind, seen);
 
-    // what the class says
-    if (expect_mode == "every_write" && kind != "replaced") kind = "both";
-    case (kind)
-      "replaced":
-        if (first_bits != 2 || (first_read[15:0] & field_mask) != 1 || applied_edge.size() != 0)
-          stop_with($sformatf("offset %0d: not replaced as expected", offset));
-      "both":
-        if (first_bits != 1 || (first_read[15:0] & field_mask) != (enable_a | 1) || !second_applied
-            || (second_read[15:0] & field_mask) != 1)
-          stop_with($sformatf("offset %0d: second write not applied at the next write", offset));
-      "cleared":
-        if (first_bits != 1 || (first_read[15:0] & field_mask) != 1 || applied_edge.size() != 0)
-          stop_with($sformatf("offset %0d: second write not cleared as expected", offset));
-      "stuck":
-        if (first_bits != 1 || (first_read[15:0] & field_mask) != (enable_a | 1) || applied_edge.size() != 0
-            || (second_read[15:0] & field_mask) != (enable_a | 1))
-          stop_with($sformatf("offset %0d: second write not stuck as expected", offset));
-      default: stop_with("unknown class");
-    endcase
+    // replaced before A, or applied at the next write
+    if (kind == "before") begin
+      if (first_bits != 2 || (first_read[15:0] & field_mask) != 1 || applied_edge.size() != 0)
+        stop_with($sformatf("offset %0d: W - A = %0d, not replaced as expected", offset, delta));
+    end else if (first_bits != 1 || (first_read[15:0] & field_mask) != (enable_a | 1) || !second_applied
+                 || (second_read[15:0] & field_mask) != 1) begin
+      stop_with($sformatf("offset %0d: W - A = %0d, second write not applied at the next write", offset, delta));
+    end
 
     // clear the register, which also frees a stuck injection
     ring_write(inject_address, 0);
@@ -414,7 +397,7 @@ module tb;
     reached.delete();
     for (int offset = 0; offset < offsets; offset++) for (int phase = 0; phase < 2; phase++) trial(offset, phase);
     foreach (reached[k]) $display("%s: class %s reached", which == 0 ? "link" : "free", k);
-    if (!reached.exists("replaced") || !reached.exists("both") || !reached.exists("cleared") || !reached.exists("stuck"))
+    if (!reached.exists("before") || !reached.exists("at") || !reached.exists("next") || !reached.exists("after"))
       stop_with($sformatf("%s: only %0d of the four classes reached", which == 0 ? "link" : "free", reached.num()));
   endtask
 
@@ -575,7 +558,7 @@ module tb;
     no_flip_case('h0045, control_step);   // bit A 5: one corrected word
     link_double_trial();
 
-    $display("[%0d] PROBE PASS (expect %s)", cyc, expect_mode);
+    $display("[%0d] PROBE PASS", cyc);
     $finish(0);
   end
 
