@@ -632,3 +632,50 @@ fixes of the ECO stage, and F13 is a better test for a surviving mutant.
        0 when it checks the status registers.
      - the mutants check of the revision's sign-off (run eco2-signoff, 29 of
        30)
+
+Functional ECO 3 (``tomura_qm_900_eco3``, which mends a lost write of the
+error-injection registers on ECO 2's routed database) brought the cases
+below. G1 was fixed in the RTL, and G2 and G3 are fixes of the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A write of 0x0202 or 0x0203 that the core takes at the edge that
+       applies the waiting injection is cleared unapplied one edge later, and
+       one taken at the next edge keeps its enables but is never applied,
+       because the memory's spent flag holds while the enables are set. The
+       controller sees write done either way.
+     - medium
+     - The configuration sends each memory a write strobe. At an edge that
+       loads the register, the memory sends no done pulse and clears its
+       spent flag, so the new value waits for the next written word.
+     - run ``ecc`` of the ECO 3 bench (48 offsets for each memory; on ECO 2's
+       RTL it fails at link offsets 7 and 8 and free-list offsets 11 and 12,
+       ``make eco3-inject-write-eco2``), run inject-probe
+   * - G2
+     - The four changed registers differ only after a write of one register
+       address, which none of the patch script's 2,048 random patterns
+       reaches, so their data pins agreed on every pattern and no register
+       was found changed.
+     - high
+     - A register whose data pin reads other leaves than in the layout
+       netlist counts as changed too. Exactly the four were found.
+     - ``make eco3-equiv`` and the revision's equivalence checks
+   * - G3
+     - Routing the new data nets of two registers in the top rows made the
+       router find the scan ports' pins on the die's top edge walled in by
+       their own wires. It left a marker at each of eight, restarted and
+       ended with 3,452 markers over the die.
+     - high
+     - The stage routes the scan ports' nets again with the changed nets,
+       and only the nets of changed pins of start cells that keep master and
+       place. The route closes with 0 markers.
+     - the stage's router markers (run eco3-1) and the revision's ``routing``
+       and ``drc`` checks

@@ -381,6 +381,26 @@ Static IR drop in the block       2.30% (16.1 mV)  2.30% (16.1 mV)
 Left to the chip of the 3%        0.70% (4.9 mV)   0.70% (4.9 mV)
 ================================  ===============  ===============
 
+The stepping with functional ECO 3
+----------------------------------
+
+Revision ``tomura_qm_900_eco3`` is ECO 2's revision after a third
+functional ECO on its routed database. It keeps ECO 2's outline, pins, pin
+order, port budgets, clock tree, scan chains, grid, spare cells and register
+map, and runs ``clk`` at 900 MHz (1,111 ps). Plan it exactly as ECO 2. Its
+figures come from run eco3-signoff and the ECO stage (run eco3-1).
+
+One behaviour changes (interface document, Registers): a write of an
+injection register that the core takes at the edge at which the waiting
+injection is applied now waits for the next word written to that memory,
+where ECO 2 lost it. A controller no longer needs to see the enables clear
+before it writes the register again. The Liberty views of the revision are in
+``views/eco3``.
+
+Power and drop at TT with the workload, run eco3-signoff, are ECO 2's to
+0.1 mW and 0.1 mV: 79.2 mW, and a static drop of 2.30% (16.1 mV), which leaves
+0.70% (4.9 mV) of the 3% to the chip.
+
 Figures that are estimates
 --------------------------
 

@@ -706,12 +706,12 @@ when the flipped word is read: one flipped bit is corrected and counted, two
 are counted and logged. Two enables that name the same bit flip nothing, and a
 bit number beyond the stored word (39 to 63 for a link word, 122 to 127 for a
 free-list word) changes no data or check bit, so nothing is counted. A write
-to the register replaces an injection that is still waiting. A write that the
-core takes at the edge at which the waiting injection is applied is cleared
-unapplied, and one taken at the next edge keeps its enables set but is never
-applied, until the register is written with both enables 0 or the core is
-reset. So write the register again only after a read shows its enables
-cleared.
+to the register replaces an injection that is still waiting, and a write that
+the core takes at the edge at which the waiting injection is applied waits for
+the next word written to that memory. Revisions before ``tomura_qm_900_eco3``
+lose such a write: one taken at that edge is cleared unapplied, and one taken
+at the next edge keeps its enables set but is never applied, until the
+register is written with both enables 0 or the core is reset.
 
 Errors
 ------

@@ -223,3 +223,21 @@ script ends in ``FAIL``. The 134 windows are kept in
 count can start from that list with ``--not-reached-before``. At the last
 seeds' rate, the rest would need many more draws of about 19 minutes each;
 they have not been run, and the 134 windows stay unchecked.
+
+Functional ECO 3
+----------------
+
+ECO 3 adds 24 cells and reroutes 66 nets on ECO 2's layout, which touches 85
+of the 608 windows (``scripts/drc_windows.py --layout
+build/eco3/tomura_qm.def --cells build/eco3/layout/changes.csv --nets
+build/eco3/layout/rerouted.txt``). The draw of run eco3-signoff passed with 0
+markers and reached 28 of them::
+
+    eco3-signoff: 122 windows, 122 not reached by the draws listed before it
+    Changed windows: 85 hold one of 24 new cells or a wire of one of 66 rerouted nets; 28 reached, 57 not reached
+
+The script ends in ``FAIL``. The 57 windows, most of them in row 18 along the
+top edge where the scan ports' nets were routed again and in rows 14 to 16 of
+columns 12 to 24, are kept in
+``runs/reports/drc-eco3-not-reached-signoff.txt`` for later draws; no seeded
+draw of ECO 3 has finished, so they stay unchecked.

@@ -2,9 +2,9 @@ inject-probe: error injection and a link double-bit error at the ports
 ======================================================================
 
 Run inject-probe is ``make inject-probe`` (``tests/inject/inject_probe_tb.sv``)
-at commit 6bd737f (repeated with the same lines by continuous integration's
-clean run of commit 59d00a5), on the RTL of ``tomura_qm_900_eco2`` (the same since commit
-9206666), at 1,111 ps with ``ring_clk`` at 2,222 ps. The probe drives the
+at commit c90d230, on the RTL of ``tomura_qm_900_eco3``, at 1,111 ps with
+``ring_clk`` at 2,222 ps. It was first run at commit 6bd737f on ECO 2's RTL,
+whose outcomes are given below. The probe drives the
 slice's ports and reads, through monitors inside the design, the edge at
 which an injection is applied and the edge at which the core takes a ring
 write. It backs the sentences of the interface document (Registers, error
@@ -34,27 +34,17 @@ edge at which the core takes the second write:
      - bit 1 (the second value)
      - enables 0
      - nothing waiting
-   * - 0
-     - 2, 2
+   * - 0, 1, 2 or more
+     - 2, 2; 2, 2; 15, 3
      - bit 0
-     - enables 0: the second write is cleared unapplied
-     - nothing applied
-   * - 1
-     - 2, 2
-     - bit 0
-     - enables set (0x0041, 0x0081)
-     - nothing applied, enables still set
-   * - 2 or more
-     - 15, 3
-     - bit 0
-     - enables set
+     - enables set (0x0041, 0x0081): the second value waits
      - bit 1 applied, enables 0
 
-Every trial ended as its class says. Each trial then writes the register
-with 0, and the next trial's injections were applied, so a write with both
-enables 0 frees a stuck injection. The interface document gives the two
-edges, and the README lists them as a weakness of every revision (the RTL of
-the injection registers is the same in all five).
+Every trial ended so. On ECO 2's RTL the trials with W - A = 0 read enables
+0 after A (the second write cleared unapplied), and those with W - A = 1 read
+0x0041 or 0x0081 after any number of memory writes (never applied, until the
+register was written with both enables 0); both are the fault that ECO 3
+mends. The make target runs the probe on ECO 2's RTL too, which must fail.
 
 Further cases, link memory
 --------------------------
@@ -96,9 +86,9 @@ bad read, so no request is taken there).
 Checks seen to fail
 -------------------
 
-The same make target runs the probe three more times with a wrong
-expectation, and each must fail::
+The same make target runs the probe on ECO 2's RTL and twice more with a
+wrong expectation, and each must fail::
 
-    +expect=every_write   PROBE FAIL at cycle 4500: offset 7: second write not applied at the next write
+    ECO 2's RTL           PROBE FAIL at cycle 4500: offset 7: W - A = 1, second write not applied at the next write
     +kept_from=-2         PROBE FAIL at cycle 16870: request at edge k + 2 got -1, expected 649
     +control_step=0       PROBE FAIL at cycle 16697: injection 0x0045 counted 1 corrected and 0 double, expected 0 and 0

@@ -88,3 +88,21 @@ tomura_qm_900_eco2,setup_slack_ns,0.018774
 tomura_qm_900_eco2,synth_cells,55305
 tomura_qm_900_eco2,timed_endpoints,65572
 tomura_qm_900_eco2,wire_length_um,755279
+tomura_qm_900_eco3,bench_cell_latency_cycles,6
+tomura_qm_900_eco3,bench_deq_cells_per_kcycle,1000
+tomura_qm_900_eco3,bench_enq_cells_per_kcycle,1000
+tomura_qm_900_eco3,bench_ptr_latency_cycles,5
+tomura_qm_900_eco3,cell_area_um2,10287.1
+tomura_qm_900_eco3,core_area_um2,56711.2
+tomura_qm_900_eco3,die_area_um2,58862.2
+tomura_qm_900_eco3,eco_cell_share,0.000353497
+tomura_qm_900_eco3,excepted_endpoints,266
+tomura_qm_900_eco3,exceptions,13
+tomura_qm_900_eco3,hold_slack_ns,0.011137
+tomura_qm_900_eco3,max_delays_ns,3.333
+tomura_qm_900_eco3,period_ns,1.111
+tomura_qm_900_eco3,power_mw,79.1931
+tomura_qm_900_eco3,setup_slack_ns,0.018821
+tomura_qm_900_eco3,synth_cells,55420
+tomura_qm_900_eco3,timed_endpoints,65572
+tomura_qm_900_eco3,wire_length_um,755951

@@ -196,6 +196,22 @@ Runs
      - unchanged
      - 0 router, 0 deck
      - 10,285
+   * - eco3-1
+     - third functional ECO stage on ECO 2's layout: 24 gates, 4 registers rewired, 66 nets rerouted
+     - 4.2 (flow)
+     - 0 (flow)
+     - 12.2 (func), 12.2 (shift, clocks related), flow
+     - unchanged
+     - 0 router
+     - 10,287
+   * - eco3-signoff
+     - whole sign-off of ``tomura_qm_900_eco3`` at 1,111 ps (SIGNOFF PASS)
+     - 18.8
+     - 0
+     - 11.1 (func), 11.1 (shift, clocks related)
+     - unchanged
+     - 0 router, 0 deck
+     - 10,287
 
 For placement runs, slack is at the slow corner with ideal clocks and wires
 estimated from the placement, at 1,156 ps, and hold is at the slow corner
